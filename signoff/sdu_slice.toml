@@ -3,6 +3,8 @@ design = "designs/sdu_slice.json"
 
 [files]
 synth = "build/synth/sdu_slice/synth.v"
+def = "build/layout/sdu_slice/routed.def"
+gds = "build/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,6 +3,8 @@ design = "designs/sdu_tracker.json"
 
 [files]
 synth = "build/synth/sdu_tracker/synth.v"
+def = "build/layout/sdu_tracker/routed/routed.def"
+gds = "build/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
 
 [[mode]]
 name = "func"
