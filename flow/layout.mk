@@ -1,10 +1,24 @@
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT := $(LAYOUT_ROOT)/flow
 LAYOUT_BUILD := $(LAYOUT_ROOT)/build/layout
+VIEWS := $(LAYOUT_BUILD)/views
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include $(LAYOUT_ROOT)/tools/layout.mk
+
+# A stage is redone when the content of an input changes, not its date, so that a new checkout
+# beside a kept build folder redoes nothing. Each input is stood in for by its checksum, which
+# is written again only when it differs.
+STAMPS := $(LAYOUT_BUILD)/stamps
+content = $(patsubst $(LAYOUT_ROOT)/%,$(STAMPS)/%.sum,$(abspath $(1)))
+
+$(STAMPS)/%.sum: $(LAYOUT_ROOT)/% FORCE
+	@mkdir -p $(@D)
+	@sha1sum < $< | cmp -s - $@ 2>/dev/null || sha1sum < $< > $@
+
+.PHONY: FORCE
+FORCE:
 
 .SECONDEXPANSION:
 
@@ -43,8 +57,8 @@ endef
 FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,common.tcl pin_plan.tcl scan_swap.tcl top_bands.tcl)
 
 # floorplan: outline, pins, macros, keep-outs, taps, grid and scan flops
-$(LAYOUT_BUILD)/%/floorplan.def: $$($$*_NETLIST) $$($$*_SDC) $(LAYOUT)/outline.mk $(LAYOUT)/common.mk \
-		$(LAYOUT)/$$(config_$$*)/config.mk $(FLOORPLAN_SCRIPTS) $(LAYOUT)/scripts/pins_$$(config_$$*).tcl
+$(LAYOUT_BUILD)/%/floorplan.def: $$(call content,$$($$*_NETLIST)) $$(call content,$$($$*_SDC)) $$(call content,$(LAYOUT)/outline.mk) $$(call content,$(LAYOUT)/common.mk) \
+		$$(call content,$(LAYOUT)/$$(config_$$*)/config.mk $(FLOORPLAN_SCRIPTS) $(LAYOUT)/scripts/pins_$$(config_$$*).tcl)
 	$(call orfs,$*) synth
 	$(call orfs,$*) do-floorplan
 	$(call export_stage,$*,2_floorplan,floorplan)
@@ -53,7 +67,7 @@ PLACED_CHECKS := $(addprefix $(LAYOUT)/scripts/,checks_placed.tcl check_supplies
 
 # global and detailed placement with the supply and macro checks, then timing and congestion
 # in the level's own setting
-$(LAYOUT_BUILD)/%/placed.def: $(LAYOUT_BUILD)/%/floorplan.def $(PLACED_CHECKS)
+$(LAYOUT_BUILD)/%/placed.def: $(LAYOUT_BUILD)/%/floorplan.def $(call content,$(PLACED_CHECKS))
 	$(call orfs,$*) do-place
 	$(call export_stage,$*,3_place,placed)
 	$(call orfs,$*) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
@@ -62,23 +76,15 @@ $(LAYOUT_BUILD)/%/placed.def: $(LAYOUT_BUILD)/%/floorplan.def $(PLACED_CHECKS)
 report-%:
 	$(call orfs,sdu_$*) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
 
-# Timing views of a placed partition, one corner a session, from its constraints without the
-# driving cells, which the views would otherwise count into every arc.
-$(LAYOUT_BUILD)/%/views.done: $(LAYOUT_BUILD)/%/placed.def $(LAYOUT)/scripts/abstract.tcl
-	sed '/set_driving_cell/d' $(call results,$*)/3_place.sdc > $(call results,$*)/3_place_views.sdc
-	$(call orfs,$*) run RUN_SCRIPT=$(LAYOUT)/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=ss CORNER=WC
-	$(call orfs,$*) run RUN_SCRIPT=$(LAYOUT)/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=ff CORNER=BC
-	touch $@
+$(LAYOUT_BUILD)/sdu_top/floorplan.def: $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done \
+	$(call content,$(LAYOUT)/scripts/partitions_top.tcl) $(call content,$(LAYOUT)/scripts/macro_plan_top.tcl) $(call content,$(LAYOUT)/scripts/pdn_top.tcl)
 
-$(LAYOUT_BUILD)/sdu_top/floorplan.def: $(LAYOUT_BUILD)/sdu_slice/views.done $(LAYOUT_BUILD)/sdu_tracker/views.done \
-	$(LAYOUT)/scripts/partitions_top.tcl $(LAYOUT)/scripts/macro_plan_top.tcl $(LAYOUT)/scripts/pdn_top.tcl
-
-$(LAYOUT_BUILD)/sdu_slice/floorplan.def: $(LAYOUT)/scripts/macros_slice.tcl $(LAYOUT)/scripts/macro_plan_slice.tcl \
-	$(LAYOUT)/scripts/pdn_partition.tcl
-$(LAYOUT_BUILD)/sdu_tracker/floorplan.def: $(LAYOUT)/scripts/pdn_partition.tcl
+$(LAYOUT_BUILD)/sdu_slice/floorplan.def: $(call content,$(LAYOUT)/scripts/macros_slice.tcl) $(call content,$(LAYOUT)/scripts/macro_plan_slice.tcl) \
+	$(call content,$(LAYOUT)/scripts/pdn_partition.tcl)
+$(LAYOUT_BUILD)/sdu_tracker/floorplan.def: $(call content,$(LAYOUT)/scripts/pdn_partition.tcl)
 
 .PHONY: outline floorplan-slice floorplan-tracker floorplan-top place-slice place-tracker place-top
-.PHONY: views-slice views-tracker images
+.PHONY: images
 
 outline:
 	python3 $(LAYOUT)/floorplan.py --slice $(sdu_slice_NETLIST) --tracker $(sdu_tracker_NETLIST) \
@@ -90,8 +96,6 @@ floorplan-top: $(LAYOUT_BUILD)/sdu_top/floorplan.def
 place-slice: $(LAYOUT_BUILD)/sdu_slice/placed.def
 place-tracker: $(LAYOUT_BUILD)/sdu_tracker/placed.def
 place-top: $(LAYOUT_BUILD)/sdu_top/placed.def
-views-slice: $(LAYOUT_BUILD)/sdu_slice/views.done
-views-tracker: $(LAYOUT_BUILD)/sdu_tracker/views.done
 
 # pictures of the placed levels for the documents
 IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
@@ -107,16 +111,17 @@ images:
 # tree runs at both corners, on the functional constraints with the scan controls left free,
 # so that shift paths get hold repair too.
 SLICE_RESULTS := $(call results,sdu_slice)
+routed_def_sdu_slice = $(LAYOUT_BUILD)/sdu_slice/routed.def
 SLICE_FLOW_SDC := $(LAYOUT_BUILD)/sdu_slice/flow.sdc
 CTS_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,sram_clocks_off.tcl post_cts.tcl)
 route_slice = $(call orfs,sdu_slice) CORNERS='slow fast' LEVEL_SDC=$(SLICE_FLOW_SDC)
 
-$(LAYOUT_BUILD)/sdu_slice/placed.def: $(LAYOUT)/scripts/scan_stitch.tcl
+$(LAYOUT_BUILD)/sdu_slice/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
 
-$(SLICE_FLOW_SDC): $(sdu_slice_SDC)
-	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' $< > $@
+$(SLICE_FLOW_SDC): $(call content,$(sdu_slice_SDC))
+	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' $(sdu_slice_SDC) > $@
 
-$(LAYOUT_BUILD)/sdu_slice/cts.def: $(LAYOUT_BUILD)/sdu_slice/placed.def $(SLICE_FLOW_SDC) $(CTS_SCRIPTS)
+$(LAYOUT_BUILD)/sdu_slice/cts.def: $(LAYOUT_BUILD)/sdu_slice/placed.def $(SLICE_FLOW_SDC) $(call content,$(CTS_SCRIPTS))
 	$(route_slice) do-cts
 	$(call export_stage,sdu_slice,4_cts,cts)
 
@@ -145,6 +150,7 @@ image-slice-routed: $(LAYOUT_BUILD)/sdu_slice/routed.def
 # a variant of its own, so that the placed tracker that the top reads stays as it is.
 TRACKER_ROUTE := $(LAYOUT_BUILD)/sdu_tracker/routed
 TRACKER_ROUTE_RESULTS := $(LAYOUT_BUILD)/sdu_tracker/results/asap7/sdu_tracker/routed
+routed_def_sdu_tracker = $(TRACKER_ROUTE)/routed.def
 TRACKER_FLOW_SDC := $(TRACKER_ROUTE)/flow.sdc
 TRACKER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,scan_stitch.tcl post_cts_tracker.tcl)
 orfs_tracker = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -155,13 +161,13 @@ route_tracker = $(orfs_tracker) CORNERS='slow fast' LEVEL_SDC=$(TRACKER_FLOW_SDC
 export_tracker = STAGE_ODB=$(TRACKER_ROUTE_RESULTS)/$(1).odb STAGE_DEF=$(TRACKER_ROUTE)/$(2).def \
 	STAGE_NETLIST=$(TRACKER_ROUTE)/$(2).v $(OPENROAD_EXE) -exit -no_init -no_splash $(LAYOUT)/scripts/export_stage.tcl
 
-$(TRACKER_FLOW_SDC): $(sdu_tracker_SDC)
+$(TRACKER_FLOW_SDC): $(call content,$(sdu_tracker_SDC))
 	mkdir -p $(@D)
-	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' $< > $@
+	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' $(sdu_tracker_SDC) > $@
 
-$(TRACKER_ROUTE)/placed.def: $(sdu_tracker_NETLIST) $(sdu_tracker_SDC) $(LAYOUT)/outline.mk $(LAYOUT)/common.mk \
-		$(LAYOUT)/tracker/config.mk $(LAYOUT)/tracker/route.mk $(FLOORPLAN_SCRIPTS) $(PLACED_CHECKS) \
-		$(LAYOUT)/scripts/pins_tracker.tcl $(LAYOUT)/scripts/pdn_partition.tcl $(LAYOUT)/scripts/scan_stitch.tcl
+$(TRACKER_ROUTE)/placed.def: $(call content,$(sdu_tracker_NETLIST)) $(call content,$(sdu_tracker_SDC)) $(call content,$(LAYOUT)/outline.mk) $(call content,$(LAYOUT)/common.mk) \
+		$(call content,$(LAYOUT)/tracker/config.mk) $(call content,$(LAYOUT)/tracker/route.mk) $(call content,$(FLOORPLAN_SCRIPTS)) $(call content,$(PLACED_CHECKS)) \
+		$(call content,$(LAYOUT)/scripts/pins_tracker.tcl) $(call content,$(LAYOUT)/scripts/pdn_partition.tcl) $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
 	mkdir -p $(@D)
 	$(orfs_tracker) synth
 	$(orfs_tracker) do-floorplan
@@ -169,7 +175,7 @@ $(TRACKER_ROUTE)/placed.def: $(sdu_tracker_NETLIST) $(sdu_tracker_SDC) $(LAYOUT)
 	$(call export_tracker,3_place,placed)
 	$(orfs_tracker) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
 
-$(TRACKER_ROUTE)/cts.def: $(TRACKER_ROUTE)/placed.def $(TRACKER_FLOW_SDC) $(TRACKER_ROUTE_SCRIPTS) $(LAYOUT)/tracker/route.mk
+$(TRACKER_ROUTE)/cts.def: $(TRACKER_ROUTE)/placed.def $(TRACKER_FLOW_SDC) $(call content,$(TRACKER_ROUTE_SCRIPTS)) $(call content,$(LAYOUT)/tracker/route.mk)
 	$(route_tracker) do-cts
 	$(call export_tracker,4_cts,cts)
 
@@ -193,4 +199,62 @@ route-tracker: $(TRACKER_ROUTE)/routed.def
 image-tracker-routed: $(TRACKER_ROUTE)/routed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="" IMAGE_DEF=$< IMAGE_WIDTH=1000 \
 		IMAGE_FILE=$(LAYOUT_ROOT)/doc/images/sdu_tracker_routed.png \
+		openroad -no_init -exit $(LAYOUT)/scripts/image.tcl
+
+# Views of each routed partition for the top: the abstract and one timing view a corner, each
+# corner in a session of its own, from its constraints without the driving cells, which the
+# views would otherwise count into every arc.
+VIEW_CORNERS := ss:WC tt:TC ff:BC
+view_results_sdu_slice = $(SLICE_RESULTS)
+view_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
+view_flow_sdu_slice = $(call orfs,sdu_slice)
+view_flow_sdu_tracker = $(orfs_tracker)
+
+$(VIEWS)/%.done: $$(routed_def_$$*) $$(call content,$(LAYOUT)/scripts/abstract.tcl)
+	mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $(view_results_$*)/6_final.sdc > $(view_results_$*)/6_final_views.sdc
+	for pair in $(VIEW_CORNERS); do \
+	  $(view_flow_$*) run RUN_SCRIPT=$(LAYOUT)/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$${pair%:*} \
+	    VIEW_CORNER=$${pair%:*} CORNER=$${pair#*:} VIEW_DIR=$(VIEWS) || exit 1; \
+	done
+	touch $@
+
+.PHONY: views
+views: $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
+
+# The top's clock tree, routing and GDS, from its placed database on the routed partitions'
+# views. The tree builder reads each partition's clock insertion from its timing view.
+TOP_RESULTS := $(call results,sdu_top)
+TOP_FLOW_SDC := $(LAYOUT_BUILD)/sdu_top/flow.sdc
+route_top = $(call orfs,sdu_top) CORNERS='slow fast' LEVEL_SDC=$(TOP_FLOW_SDC)
+
+$(LAYOUT_BUILD)/sdu_top/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
+
+$(TOP_FLOW_SDC): $(call content,$(sdu_top_SDC))
+	mkdir -p $(@D)
+	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' -e '/chain inputs reach only/d' $(sdu_top_SDC) > $@
+
+$(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $(call content,$(LAYOUT)/scripts/post_cts_top.tcl)
+	$(route_top) do-cts
+	$(call export_stage,sdu_top,4_cts,cts)
+
+# global route with its repair; judge congestion and timing here before routing in detail
+$(LAYOUT_BUILD)/sdu_top/grt.done: $(LAYOUT_BUILD)/sdu_top/cts.def
+	$(route_top) do-grt
+	touch $@
+
+$(LAYOUT_BUILD)/sdu_top/routed.def: $(LAYOUT_BUILD)/sdu_top/grt.done
+	$(route_top) do-route
+	$(route_top) do-finish
+	$(route_top) do-gds
+	$(call export_stage,sdu_top,6_final,routed)
+
+.PHONY: cts-top grt-top route-top image-top-routed
+cts-top: $(LAYOUT_BUILD)/sdu_top/cts.def
+grt-top: $(LAYOUT_BUILD)/sdu_top/grt.done
+route-top: $(LAYOUT_BUILD)/sdu_top/routed.def
+
+image-top-routed: $(LAYOUT_BUILD)/sdu_top/routed.def
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(VIEWS)/sdu_slice.lef \
+		$(VIEWS)/sdu_tracker.lef" IMAGE_DEF=$< IMAGE_WIDTH=1000 IMAGE_FILE=$(LAYOUT_ROOT)/doc/images/sdu_top_routed.png \
 		openroad -no_init -exit $(LAYOUT)/scripts/image.tcl

@@ -1,16 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] common.tcl]
-load_design 3_place.odb 3_place_views.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final_views.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 
+# one corner a session, so that each view keeps its own clock-to-output
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
-if { $corner == "ss" } {
-  # Before routing the abstract closes M1 to M5 and the partition's share of M6, and leaves
-  # open the M6 bands that the partition keeps free for the top. This session is not saved.
+if { $corner == "ss" && $design == "sdu_top" } {
+  write_abstract_lef $views/$design.lef
+} elseif { $corner == "ss" } {
+  # The abstract closes M1 to M5 and the partition's share of M6, and leaves open the M6
+  # bands that the partition keeps free for the top. This session is not saved.
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -35,5 +40,5 @@ if { $corner == "ss" } {
   }
   odb::dbObstruction_create $block $m6 0 [expr { round($y * $dbu) }] $die_x $die_y
 
-  write_abstract_lef $::env(RESULTS_DIR)/$design.lef
+  write_abstract_lef $views/$design.lef
 }

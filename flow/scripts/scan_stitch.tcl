@@ -10,21 +10,26 @@ proc place_at { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+proc net_name { port } {
+  return [string map {[ _ ] ""} $port]
+}
+
 # Ports under case analysis get no port buffer in placement, and scan_in had no load until
 # now, so each scan input is given one here.
 proc buffer_input { block buffer_master port } {
   set bterm [$block findBTerm $port]
+  set name [net_name $port]
   set outside [$bterm getNet]
   if { $outside == "NULL" } {
-    set outside [odb::dbNet_create $block ${port}_port]
+    set outside [odb::dbNet_create $block ${name}_port]
     $bterm connect $outside
   }
-  set inside [odb::dbNet_create $block ${port}_buffered]
+  set inside [odb::dbNet_create $block ${name}_buffered]
   foreach iterm [$outside getITerms] {
     $iterm disconnect
     $iterm connect $inside
   }
-  set buffer [odb::dbInst_create $block $buffer_master ${port}_input_buffer]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_input_buffer]
   [$buffer findITerm A] connect $outside
   [$buffer findITerm Y] connect $inside
   set box [$bterm getBBox]
@@ -32,68 +37,122 @@ proc buffer_input { block buffer_master port } {
   return $inside
 }
 
-set scan_in [buffer_input $block $buffer_master scan_in]
+# the clock port that a flop's clock comes from, through buffers, inverters and clock gates
+proc clock_port { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Each chain is a scan input, a scan output and the clock port of its flops (* for any).
+# A chain runs in strips of eight rows, west to east and back, from its input's side.
+set chains [expr { [info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : {scan_in scan_out *} }]
+set chain_inputs {}
+foreach {in_port out_port clock} $chains {
+  dict set chain_inputs $in_port [buffer_input $block $buffer_master $in_port]
+}
 set scan_enable [buffer_input $block $buffer_master scan_en]
 buffer_input $block $buffer_master scan_mode
 
-# one chain in strips of eight rows, west to east and back, so that it ends on the west edge
-set strip [expr { round(2.16 * $dbu) }]
-set keyed {}
+set flops_by_clock {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    lassign [$inst getLocation] x y
-    set row [expr { $y / $strip }]
-    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+    dict lappend flops_by_clock [clock_port $inst] $inst
   }
 }
-set chain [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+set claimed {}
 
-# a chain must not end on a synchronizer's first stage
-set tail [lindex $chain end]
-if { [string match *stage1* [$tail getName]] } {
-  set chain [lreplace $chain end-1 end $tail [lindex $chain end-1]]
-}
-
-set previous $scan_in
-set previous_place [[$block findBTerm scan_in] getBBox]
-set previous_x [$previous_place xMin]
-set previous_y [$previous_place yMin]
-set length 0
+set strip [expr { round(2.16 * $dbu) }]
 set link 0
-foreach flop $chain {
-  set si [$flop findITerm SI]
-  $si disconnect
-  $si connect $previous
-  lassign [$flop getLocation] x y
-  set length [expr { $length + abs($x - $previous_x) + abs($y - $previous_y) }]
-  set previous_x $x
-  set previous_y $y
-  set qn [$flop findITerm QN]
-  set previous [$qn getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block scan_link_[incr link]]
-    $qn connect $previous
+foreach {in_port out_port clock} $chains {
+  set keyed {}
+  dict for {port flops} $flops_by_clock {
+    if { $clock == "*" || $port == $clock } {
+      lappend claimed $port
+      foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr { $y / $strip }]
+        lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+      }
+    }
   }
+  set chain [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  if { [llength $chain] == 0 } {
+    utl::error FLW 916 "no scan flops are clocked from $clock for $in_port"
+  }
+
+  # a chain must not end on a synchronizer's first stage
+  set tail [lindex $chain end]
+  if { [string match *stage1* [$tail getName]] } {
+    set chain [lreplace $chain end-1 end $tail [lindex $chain end-1]]
+  }
+
+  set previous [dict get $chain_inputs $in_port]
+  set previous_place [[$block findBTerm $in_port] getBBox]
+  set previous_x [$previous_place xMin]
+  set previous_y [$previous_place yMin]
+  set length 0
+  foreach flop $chain {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    lassign [$flop getLocation] x y
+    set length [expr { $length + abs($x - $previous_x) + abs($y - $previous_y) }]
+    set previous_x $x
+    set previous_y $y
+    set qn [$flop findITerm QN]
+    set previous [$qn getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block scan_link_[incr link]]
+      $qn connect $previous
+    }
+  }
+
+  # the output is the last flop gated by scan_en, so that it stays low in functional mode
+  set out_bterm [$block findBTerm $out_port]
+  set out_net [$out_bterm getNet]
+  foreach iterm [$out_net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match TIE* [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set name [net_name $out_port]
+  set gated [odb::dbNet_create $block ${name}_gated]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] ${name}_gate]
+  [$gate findITerm A] connect $scan_enable
+  [$gate findITerm B] connect $previous
+  [$gate findITerm Y] connect $gated
+  place_at $gate $previous_x $previous_y
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_output_buffer]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out_net
+  set box [$out_bterm getBBox]
+  place_at $buffer [$box xMax] [$box yMin]
+
+  utl::info FLW 915 "$in_port to $out_port: [llength $chain] scan flops clocked from $clock, [format %.0f [expr { double($length) / $dbu }]] um between placed flops"
 }
 
-# scan_out is the last flop gated by scan_en, so that it stays low in functional mode
-set scan_out [[$block findBTerm scan_out] getNet]
-foreach iterm [$scan_out getITerms] {
-  set inst [$iterm getInst]
-  if { [string match TIE* [[$inst getMaster] getName]] } {
-    odb::dbInst_destroy $inst
+# every scan flop belongs to a chain
+dict for {port flops} $flops_by_clock {
+  if { [lsearch -exact $claimed $port] < 0 } {
+    utl::error FLW 917 "[llength $flops] scan flops clocked from '$port' are in no chain"
   }
 }
-set gated [odb::dbNet_create $block scan_out_gated]
-set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate]
-[$gate findITerm A] connect $scan_enable
-[$gate findITerm B] connect $previous
-[$gate findITerm Y] connect $gated
-place_at $gate $previous_x $previous_y
-set buffer [odb::dbInst_create $block $buffer_master scan_out_output_buffer]
-[$buffer findITerm A] connect $gated
-[$buffer findITerm Y] connect $scan_out
-set box [[$block findBTerm scan_out] getBBox]
-place_at $buffer [$box xMax] [$box yMin]
-
-utl::info FLW 915 "[llength $chain] scan flops stitched into one chain, [format %.0f [expr { double($length) / $dbu }]] um between placed flops"

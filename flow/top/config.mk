@@ -5,12 +5,17 @@ include $(FLOW_DIR)/common.mk
 export DESIGN_NAME = sdu_top
 export DESIGN_NICKNAME = sdu_top
 
-# partitions from their placed layouts
+# partitions from their routed layouts: abstracts, slow and fast timing views, and GDS
+VIEWS ?= $(FLOW_DIR)/../build/layout/views
 PARTITIONS ?= $(FLOW_DIR)/../build/layout
-export ADDITIONAL_LEFS = $(PARTITIONS)/sdu_slice/results/asap7/sdu_slice/base/sdu_slice.lef \
-                         $(PARTITIONS)/sdu_tracker/results/asap7/sdu_tracker/base/sdu_tracker.lef
-export ADDITIONAL_LIBS = $(PARTITIONS)/sdu_slice/results/asap7/sdu_slice/base/sdu_slice_ss.lib \
-                         $(PARTITIONS)/sdu_tracker/results/asap7/sdu_tracker/base/sdu_tracker_ss.lib
+export ADDITIONAL_LEFS = $(VIEWS)/sdu_slice.lef $(VIEWS)/sdu_tracker.lef
+# each session's corner picks the partitions' view of that corner
+view_corner_WC = ss
+view_corner_TC = tt
+view_corner_BC = ff
+export ADDITIONAL_LIBS = $(VIEWS)/sdu_slice_$(view_corner_$(CORNER)).lib $(VIEWS)/sdu_tracker_$(view_corner_$(CORNER)).lib
+export ADDITIONAL_GDS = $(PARTITIONS)/sdu_slice/results/asap7/sdu_slice/base/6_final.gds \
+                        $(PARTITIONS)/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds
 
 # floorplan
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -34,3 +39,22 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
+
+# the top's own chains, one for each clock, stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = scan_in[0] scan_out[0] clk scan_in[1] scan_out[1] pclk
+
+# clock tree to the top's registers and the partitions' clock pins, balanced against the
+# insertion that each partition's view gives, then repair on the port budgets
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_top.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -repair_clock_nets -max_skew 30 \
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# repair after the tree, at both corners, each with the partitions' view of that corner
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS)/sdu_slice_ss.lib $(VIEWS)/sdu_tracker_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS)/sdu_slice_ff.lib $(VIEWS)/sdu_tracker_ff.lib
+export HOLD_SLACK_MARGIN = 8
+
+# GDS: the partitions' own, whose SRAMs have no layout
+export GDS_ALLOW_EMPTY = fakeregfile.*
