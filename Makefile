@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
 # checks that sign-off runs on the sources at every landing
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the slice's netlist and DEF after global placement, named by the layout fragments
 PLACED_SLICE_NETLIST ?= build/layout/sdu_slice/placed.v
@@ -17,7 +17,10 @@ include tools/synth.mk
 -include tools/layout.mk
 -include flow/layout.mk
 -include tb/bench.mk
+-include tools/netlist_sim.mk
+-include tools/scan.mk
 -include proto/model.mk
+-include flow/targets.mk
 
 synth: build/synth/summary.txt
 
