@@ -11,5 +11,6 @@ buffers and writes the lines into the four L1D banks, ordered by fence epochs.
    specification
    interface
    budgets
+   targets
    protocol_models
    design_review
