@@ -13,4 +13,5 @@ buffers and writes the lines into the four L1D banks, ordered by fence epochs.
    budgets
    targets
    protocol_models
+   netlist_simulation
    design_review
