@@ -3,6 +3,8 @@ design = "designs/sdu_top.json"
 
 [files]
 synth = "build/synth/sdu_top/synth.v"
+def = "build/layout/sdu_top/routed.def"
+gds = "build/layout/sdu_top/results/asap7/sdu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,12 +20,18 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# partitions, black boxes until their layouts give views
+# routed partitions, with their abstracts, timing views and GDS
 [[macro]]
 name = "sdu_slice"
+lef = "build/layout/views/sdu_slice.lef"
+gds = "build/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
+lib = { slow = "build/layout/views/sdu_slice_ss.lib", typical = "build/layout/views/sdu_slice_tt.lib", fast = "build/layout/views/sdu_slice_ff.lib" }
 
 [[macro]]
 name = "sdu_tracker"
+lef = "build/layout/views/sdu_tracker.lef"
+gds = "build/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
+lib = { slow = "build/layout/views/sdu_tracker_ss.lib", typical = "build/layout/views/sdu_tracker_tt.lib", fast = "build/layout/views/sdu_tracker_ff.lib" }
 
 # crossings between clk and pclk, and the asynchronous reset pins
 [[crossing]]
