@@ -47,12 +47,49 @@ proc place_column { names edge y step } {
   }
 }
 
+# In a partition, the vias of the M5 supply straps on the edge rows reach 23 nm past the
+# edge, and a pin within about 0.1 um of one cannot be reached from the top. Such a pin
+# moves to the nearest free track clear of the strap pair.
+set ::m5_strap_offset 1.0
+set ::m5_strap_half_pair [expr { 0.06 + 0.192 / 2.0 }]
+set ::m5_strap_clearance [expr { 0.012 + 0.1 }]
+set ::m5_used_tracks {}
+
+proc clear_of_straps { x } {
+  if { $::env(DESIGN_NAME) == "sdu_top" } {
+    return 1
+  }
+  set pitch $::env(M5_STRAP_PITCH)
+  set center [expr { $::m5_strap_offset + 0.096 }]
+  set nearest [expr { $center + round(($x - $center) / $pitch) * $pitch }]
+  return [expr { abs($x - $nearest) >= $::m5_strap_half_pair + $::m5_strap_clearance }]
+}
+
+proc free_m5_track { x edge } {
+  for { set step 0 } { $step <= 16 } { incr step } {
+    foreach sign {1 -1} {
+      set candidate [format %.3f [expr { $x + $sign * $step * $::m5_pitch }]]
+      set taken 0
+      foreach used [dict get [dict merge [list $edge {}] $::m5_used_tracks] $edge] {
+        if { abs($used - $candidate) < 2 * $::m5_pitch - 1e-6 } {
+          set taken 1
+        }
+      }
+      if { !$taken && [clear_of_straps $candidate] } {
+        dict lappend ::m5_used_tracks $edge $candidate
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 925 "no free M5 track near $x"
+}
+
 # pins in a row on the north or south edge, on M5, first name at x and then stepping by step
 proc place_row { names edge x step } {
   lassign [die_size] width height
   set y [expr { $edge == "south" ? 0.0 : $height }]
   foreach name $names {
-    set x_track [on_track $x $::m5_offset $::m5_pitch]
+    set x_track [free_m5_track [on_track $x $::m5_offset $::m5_pitch] $edge]
     place_pin -pin_name $name -layer M5 -location [list $x_track $y] -force_to_die_boundary
     set x [expr { $x + $step }]
   }

@@ -126,8 +126,14 @@ foreach {in_port out_port clock} $chains {
   }
 
   # the output is the last flop gated by scan_en, so that it stays low in functional mode
+  # synthesis can tie several constant outputs to one net, so each output gets its own
   set out_bterm [$block findBTerm $out_port]
   set out_net [$out_bterm getNet]
+  if { [llength [$out_net getBTerms]] > 1 } {
+    $out_bterm disconnect
+    set out_net [odb::dbNet_create $block [net_name $out_port]_out]
+    $out_bterm connect $out_net
+  }
   foreach iterm [$out_net getITerms] {
     set inst [$iterm getInst]
     if { [string match TIE* [[$inst getMaster] getName]] } {
