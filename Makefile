@@ -9,7 +9,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_SLICE_NETLIST ?= build/layout/sdu_slice/placed.v
 PLACED_SLICE_DEF ?= $(CURDIR)/build/layout/sdu_slice/placed.def
 
-.PHONY: all synth equiv early function ci ci-steps
+.PHONY: all synth equiv early function ci ci-steps signoff
 all: synth
 
 include tools/synth.mk
@@ -49,6 +49,19 @@ floorplan-check:
 # the layout names the netlists by their absolute paths
 $(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v
 	@:
+
+# Every level from the sources to GDS and its hand-off views, then a whole sign-off run of each
+# level in turn and the project's own checks. Every part runs, and any failure fails the target.
+OWN_CHECKS := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
+	flat-timing flat-selftest
+
+signoff:
+	$(MAKE) synth equiv
+	$(MAKE) route-slice route-tracker views route-top views-top handoff
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; done; \
+	exit $$status
 
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.

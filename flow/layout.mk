@@ -233,6 +233,9 @@ $(LAYOUT_BUILD)/sdu_top/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch
 $(TOP_FLOW_SDC): $(call content,$(sdu_top_SDC))
 	mkdir -p $(@D)
 	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' -e '/chain inputs reach only/d' $(sdu_top_SDC) > $@
+	echo '# with scan_en free, the scan outputs would be held to their 5 ns shift budget in a 1.25 ns' >> $@
+	echo '# period; sign-off times them in shift mode, so here they get hold repair alone' >> $@
+	echo 'set_false_path -setup -to [get_ports scan_out]' >> $@
 
 $(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $(call content,$(LAYOUT)/scripts/post_cts_top.tcl)
 	$(route_top) do-cts
@@ -258,3 +261,30 @@ image-top-routed: $(LAYOUT_BUILD)/sdu_top/routed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(VIEWS)/sdu_slice.lef \
 		$(VIEWS)/sdu_tracker.lef" IMAGE_DEF=$< IMAGE_WIDTH=1000 IMAGE_FILE=$(LAYOUT_ROOT)/doc/images/sdu_top_routed.png \
 		openroad -no_init -exit $(LAYOUT)/scripts/image.tcl
+
+# the top's own views, for the chip above it
+view_results_sdu_top = $(TOP_RESULTS)
+view_flow_sdu_top = $(call orfs,sdu_top)
+routed_def_sdu_top = $(LAYOUT_BUILD)/sdu_top/routed.def
+
+.PHONY: views-top
+views-top: $(VIEWS)/sdu_top.done
+
+# Hand-off views of every level in build/handoff: GDS, abstract, timing views at SS, TT and
+# FF, netlist, parasitics from the layout's extraction, and the constraints of both modes.
+HANDOFF := $(LAYOUT_ROOT)/build/handoff
+handoff_results_sdu_slice = $(SLICE_RESULTS)
+handoff_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
+handoff_results_sdu_top = $(TOP_RESULTS)
+
+$(HANDOFF)/%.done: $(VIEWS)/%.done
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp $(handoff_results_$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(handoff_results_$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(handoff_results_$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp $(VIEWS)/$*.lef $(VIEWS)/$*_ss.lib $(VIEWS)/$*_tt.lib $(VIEWS)/$*_ff.lib $(HANDOFF)/$*/
+	cp $(LAYOUT_ROOT)/constraints/$*_func.sdc $(LAYOUT_ROOT)/constraints/$*_shift.sdc $(HANDOFF)/$*/
+	touch $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done
