@@ -9,11 +9,12 @@ FOURSTATE_ARGS ?=
 # a copy of the tree (rtl/ beneath it) can stand in for the sources, and other netlists for the built ones
 FOURSTATE_ROOT ?= .
 FOURSTATE_RTL = $(addprefix $(FOURSTATE_ROOT)/,$(call level_files,sdu_top) rtl/models/fakeregfile_64x64.sv)
-FOURSTATE_NETLISTS ?= $(foreach level,sdu_top sdu_slice sdu_tracker,build/synth/$(level)/synth.v)
+FOURSTATE_NETLISTS ?= build/layout/sdu_top/routed.v build/layout/sdu_slice/routed.v build/layout/sdu_tracker/routed/routed.v
 
-# The kit models only its RVT cells. The netlists also hold LVT and SLVT cells, which act alike,
-# so copies under their names are made here, outside the repository.
-FOURSTATE_RVT_MODELS := $(wildcard $(FOURSTATE_STDCELL)/asap7sc7p5t_*_RVT_*.v)
+# The kit models only its RVT cells, and its fill, tap and decap cells as empty modules. The
+# netlists also hold LVT and SLVT cells, which act alike, so copies under their names are made
+# here, outside the repository.
+FOURSTATE_RVT_MODELS := $(wildcard $(FOURSTATE_STDCELL)/asap7sc7p5t_*_RVT_*.v) $(FOURSTATE_STDCELL)/empty.v
 FOURSTATE_VT_MODELS := $(foreach vt,L SL,$(patsubst $(FOURSTATE_STDCELL)/%.v,$(FOURSTATE_DIR)/cells/%_$(vt).v,$(FOURSTATE_RVT_MODELS)))
 
 $(FOURSTATE_DIR)/cells/%_L.v: $(FOURSTATE_STDCELL)/%.v
