@@ -14,8 +14,9 @@ SLICE_UTILIZATION = 0.52
 TRACKER_UTILIZATION = 0.50
 SLICES = 4
 
-# Top-level margins in um. The core ends at the partitions' east and north edges, so the
-# margins there carry only the stubs to the die pins and no rows.
+# Top-level margins in um. East of the slices and north of the tracker the core runs to
+# within EDGE_MARGIN of the die, so that the bank and L2 ports get their port buffers in
+# rows between the partition pins and the die pins.
 WEST_STRIP = 12.0
 CHANNEL = 10.8
 CHANNEL_MAX = 12.0
@@ -23,6 +24,7 @@ NORTH_GAP = 2.4
 EAST_GAP = 2.4
 SOUTH_BAND_MIN = 9.0
 TOP_CORE_MARGIN = 1.08
+EDGE_MARGIN = 0.54
 
 # the slice stacks its line-buffer SRAMs two high, with a keep-out above and below
 SRAM_HEIGHT = 28.0
@@ -187,8 +189,9 @@ def main():
     slice_util = (slice_cells + slice_macros) / (width * slice_height)
     tracker_util = tracker_cells / (width * tracker_height)
     top_cells = figures["top"][0]
-    core_top = TOP_CORE_MARGIN + snap_up(plan["tracker_y"] + tracker_height - TOP_CORE_MARGIN, ROW_PAIR / 2)
-    top_core = (west + width - TOP_CORE_MARGIN) * (core_top - TOP_CORE_MARGIN)
+    core_top = TOP_CORE_MARGIN + snap_down(die_height - EDGE_MARGIN - TOP_CORE_MARGIN, ROW_PAIR / 2)
+    core_east = TOP_CORE_MARGIN + snap_down(die_width - EDGE_MARGIN - TOP_CORE_MARGIN, SITE)
+    top_core = (core_east - TOP_CORE_MARGIN) * (core_top - TOP_CORE_MARGIN)
     top_free = top_core - width * (tracker_height + SLICES * slice_height)
     top_util = top_cells / top_free
 
@@ -210,7 +213,7 @@ def main():
         f"export TOP_WIDTH = {fmt(die_width)}",
         f"export TOP_HEIGHT = {fmt(die_height)}",
         f"export TOP_CORE_AREA = {fmt(TOP_CORE_MARGIN)} {fmt(TOP_CORE_MARGIN)} "
-        f"{fmt(west + width)} {fmt(core_top)}",
+        f"{fmt(core_east)} {fmt(core_top)}",
         f"export TOP_TRACKER_ORIGIN = {fmt(west)} {fmt(plan['tracker_y'])}",
         f"export TOP_SLICE_ORIGINS = {origins}",
         f"export M6_BAND_PERIOD = {fmt(M6_BAND_PERIOD)}",

@@ -27,9 +27,19 @@ proc slices_by_bank { } {
   set slices [macros_of sdu_slice]
   set ordered {}
   foreach inst $slices {
+    # the port buffer, once placement has added it, stands between the slice and the port
+    set net [[$inst findITerm bank_valid] getNet]
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
     set bank ""
-    foreach bterm [[[$inst findITerm bank_valid] getNet] getBTerms] {
-      regexp {^bank([0-9])_valid$} [$bterm getName] -> bank
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        regexp {^bank([0-9])_valid$} [$bterm getName] -> bank
+      }
     }
     if { $bank == "" } {
       utl::error FLW 921 "[$inst getName] drives no bankk_valid port"

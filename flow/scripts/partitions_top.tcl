@@ -24,12 +24,3 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each bank bus leaves its slice's east edge level with its top pin, so every bank net is a
-# straight stub of 2.7 um. Before the tree the slice views carry their clock insertion, and
-# placement repair rebuffered these nets through the channel rows; held untouched they stay
-# stubs, and flat timing judges them.
-foreach bterm [$block getBTerms] {
-  if { [string match bank* [$bterm getName]] } {
-    [$bterm getNet] setDoNotTouch 1
-  }
-}

@@ -21,5 +21,5 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 supply pins under the top's M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {sdu_slice sdu_tracker} -halo 1.08
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {sdu_slice sdu_tracker} -halo {0.54 1.08 0.54 1.08}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

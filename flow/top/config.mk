@@ -25,7 +25,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 
 # partitions and keep-outs
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/partitions_top.tcl
-export MACRO_ROWS_HALO_X = 1.08
+# rows reach to half a micron of the partitions' east edges for the bank ports' buffers
+export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLAN_TCL = $(FLOW_DIR)/scripts/macro_plan_top.tcl
 export MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
@@ -38,7 +39,6 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
-export DONT_BUFFER_PORTS = 1
 
 # the top's own chains, one for each clock, stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
