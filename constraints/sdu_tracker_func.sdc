@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # drive and load of the top's repeaters
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The top reads each output's transition from the tracker's timing view, which takes the
+# tracker's own wire to the pin as a lump; a long one there left the top's retired[]
+# wires over the slew limit, so the tracker repeats its outputs to a sharper edge.
+set_max_transition 150 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]

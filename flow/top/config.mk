@@ -47,6 +47,8 @@ export SCAN_CHAINS = scan_in[0] scan_out[0] clk scan_in[1] scan_out[1] pclk
 # clock tree to the top's registers and the partitions' clock pins, balanced against the
 # insertion that each partition's view gives, then repair on the port budgets
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_top.tcl
+# mean clock arrival at each partition's port registers at SS, in ps, from its sign-off run
+export PARTITION_CLOCK_INSERTION = sdu_slice 198 sdu_tracker 178
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 30 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
