@@ -230,12 +230,10 @@ route_top = $(call orfs,sdu_top) CORNERS='slow fast' LEVEL_SDC=$(TOP_FLOW_SDC)
 
 $(LAYOUT_BUILD)/sdu_top/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
 
-$(TOP_FLOW_SDC): $(call content,$(sdu_top_SDC))
+$(TOP_FLOW_SDC): $(call content,$(sdu_top_SDC) $(LAYOUT)/top/scan_flow.sdc)
 	mkdir -p $(@D)
 	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' -e '/chain inputs reach only/d' $(sdu_top_SDC) > $@
-	echo '# with scan_en free, the scan outputs would be held to their 5 ns shift budget in a 1.25 ns' >> $@
-	echo '# period; sign-off times them in shift mode, so here they get hold repair alone' >> $@
-	echo 'set_false_path -setup -to [get_ports scan_out]' >> $@
+	cat $(LAYOUT)/top/scan_flow.sdc >> $@
 
 $(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $(call content,$(LAYOUT)/scripts/post_cts_top.tcl)
 	$(route_top) do-cts

@@ -1,7 +1,7 @@
 # Port budgets follow the built tree, and the scan controls stay free so that shift paths
 # get hold repair as well.
 set ::clock_tree_built 1
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in}]
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     set net [$clock_pin getNet]
     incr stages
     set name clock_delay_[$inst getName]_$stages
-    set delayed [odb::dbNet_create $block $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
     $delayed setSigType CLOCK
     set buffer [odb::dbInst_create $block $delay_master $name]
     $clock_pin disconnect
