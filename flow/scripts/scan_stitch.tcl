@@ -125,21 +125,34 @@ foreach {in_port out_port clock} $chains {
     }
   }
 
-  # the output is the last flop gated by scan_en, so that it stays low in functional mode
-  # synthesis can tie several constant outputs to one net, so each output gets its own
+  # Synthesis can tie several constant outputs to one net. Every port but the one that
+  # the net is named after gets a net of its own, so that no port name is left on a net
+  # that another port drives, and a tie cell that then drives nothing is removed.
   set out_bterm [$block findBTerm $out_port]
-  set out_net [$out_bterm getNet]
-  if { [llength [$out_net getBTerms]] > 1 } {
-    $out_bterm disconnect
-    set out_net [odb::dbNet_create $block [net_name $out_port]_out]
-    $out_bterm connect $out_net
+  set shared [$out_bterm getNet]
+  if { [llength [$shared getBTerms]] > 1 } {
+    foreach other [$shared getBTerms] {
+      if { [$other getName] != [$shared getName] } {
+        $other disconnect
+        $other connect [odb::dbNet_create $block [net_name [$other getName]]_out]
+      }
+    }
+    set ties [lmap iterm [$shared getITerms] { $iterm getInst }]
+    if { [llength [$shared getBTerms]] == 0 && [llength [lsearch -all -inline -not -glob [lmap inst $ties { [$inst getMaster] getName }] TIE*]] == 0 } {
+      foreach inst $ties {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $shared
+    }
   }
+  set out_net [$out_bterm getNet]
   foreach iterm [$out_net getITerms] {
     set inst [$iterm getInst]
     if { [string match TIE* [[$inst getMaster] getName]] } {
       odb::dbInst_destroy $inst
     }
   }
+  # the output is the last flop gated by scan_en, so that it stays low in functional mode
   set name [net_name $out_port]
   set gated [odb::dbNet_create $block ${name}_gated]
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] ${name}_gate]
