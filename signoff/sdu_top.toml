@@ -35,12 +35,6 @@ lib = { slow = "build/layout/views/sdu_tracker_ss.lib", typical = "build/layout/
 
 # crossings between clk and pclk, and the asynchronous reset pins
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode routes both reset pins around their synchronizers, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
@@ -53,8 +47,8 @@ reason = "requests and acknowledges of the register and limit handshakes, and th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.access_select*", "u_apb.access_write*", "u_apb.access_data*", "u_apb.limit_data*", "u_registers.read_data*"]
-reason = "held from before the request until the acknowledge, and taken only after the synchronized request or acknowledge"
+from = ["u_apb.access_select*", "u_apb.access_write*", "u_apb.access_data*", "u_apb.write_value*", "u_apb.limit_data*", "u_registers.read_data*"]
+reason = "held from before the request until the acknowledge, and taken only after the synchronized request or acknowledge; access_data is the low half of the write_value register, whose name the netlist keeps"
 
 # scan chains, stitched after global placement
 [[inserted]]
