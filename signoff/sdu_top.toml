@@ -35,6 +35,13 @@ lib = { slow = "build/layout/views/sdu_tracker_ss.lib", typical = "build/layout/
 
 # crossings between clk and pclk, and the asynchronous reset pins
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.core_stage_n*"]
+modes = ["func"]
+reason = "rst_n reaches this register only through the scan_mode bypass of the core reset synchronizer, which functional mode holds on the synchronized reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
@@ -47,8 +54,8 @@ reason = "requests and acknowledges of the register and limit handshakes, and th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.access_select*", "u_apb.access_write*", "u_apb.access_data*", "u_apb.write_value*", "u_apb.limit_data*", "u_registers.read_data*"]
-reason = "held from before the request until the acknowledge, and taken only after the synchronized request or acknowledge; access_data is the low half of the write_value register, whose name the netlist keeps"
+from = ["u_apb.access_select*", "u_apb.access_write*", "u_apb.write_value*", "u_apb.limit_data*", "u_registers.read_data*"]
+reason = "held from before the request until the acknowledge, and taken only after the synchronized request or acknowledge; the netlist keeps the write_value register's name for access_data, its low four bits"
 
 # scan chains, stitched after global placement
 [[inserted]]
@@ -56,3 +63,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched after global placement and the RTL ties the chain outputs low until then, while functional operation holds scan_en and scan_mode low"
+
+# inputs that the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["cmt_addr[0]", "cmt_addr[1]", "cmt_addr[2]", "cmt_addr[46]", "cmt_addr[47]", "cmt_addr[48]"]
+reason = "bits 2:0 of each lane's address lie inside the 8-byte word, whose bytes cmt_mask selects"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word aligned, and none holds more than 7 written bits, since a write to a counter clears it whatever its data"
