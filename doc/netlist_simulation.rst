@@ -66,7 +66,7 @@ and reports the traced length and the inverters on the links between registers
 beside the required length. The trace is a diagnosis only, and the simulation
 decides.
 
-.. list-table:: ``make scan`` on the netlists above (slice 6 to 8 s, tracker 5 to 6 s, top 14 to 19 s)
+.. list-table:: ``make scan`` on the routed netlists of slice-11, tracker-07 and top-16 (top 13 s)
    :header-rows: 1
    :widths: 12 18 12 12 12 34
 
@@ -86,25 +86,25 @@ decides.
      - all of ``sdu_tracker``
      - 3997
      - 3997
-     - 78
+     - 0
      - pass, out after 3997 cycles, inverted
    * - top 0
      - top, ``clk``
      - 2904
-     - none
-     - none
-     - fail, ``scan_out[0]`` shows no pattern
+     - 2904
+     - 0
+     - pass, out after 2904 cycles, true
    * - top 1
      - top, ``pclk``
      - 96
-     - none
-     - none
-     - fail, ``scan_out[1]`` unknown throughout
+     - 96
+     - 0
+     - pass, out after 96 cycles, true
    * - top 2
      - ``u_tracker``
      - 3997
      - 3997
-     - 78
+     - 0
      - pass, out after 3997 cycles, inverted
    * - top 3 to 6
      - ``u_slice0`` to ``u_slice3``
@@ -113,16 +113,11 @@ decides.
      - 0
      - pass, out after 7143 cycles, inverted
 
-The inverters on the tracker's chain are 39 pairs that the repair put on
-links, so the polarity is unchanged. The partition chains pass both alone and
-through the top. The top's chains 0 and 1 fail. In the placed top, the output
-buffers of both chains drive the net ``scan_out[0]``, and ``scan_out[1]`` is
-joined to that net by ``assign scan_out[1] = scan_out[0]``. The synthesized top
-had tied both outputs to the same constant, and the stitching kept the shared
-net. In a copy of the netlist in which ``scan_out[1]`` was given its own net by
-hand, chains 0 and 1 passed with 2904 and 96 registers, out true, so the chains
-themselves are whole and only their outputs are shorted. ``make scan-top``
-fails until the stitching gives each output port a net of its own.
+The partition chains pass both alone and
+through the top. On the first placed top, chains 0 and 1 failed: the output
+buffers of both chains drove the net ``scan_out[0]``, because synthesis had
+tied both outputs to one constant net. The stitching now gives each output port
+a net of its own, and both chains pass on the routed top.
 
 ``make scan-broken`` makes three faulty copies of the slice's netlist with
 ``tests/scan/break_chain.py`` in ``build/scansim/scan/broken`` and passes only
@@ -171,10 +166,10 @@ check runs from that start instead.
    * - top netlist, with the routed partitions
      - figure
      - result
-   * - ``build/layout/sdu_top/placed.v``, seed 1
+   * - ``build/layout/sdu_top/routed.v`` (top-16), seed 1
      - 7
      - pass
-   * - ``build/layout/sdu_top/placed.v``, seed 2
+   * - ``build/layout/sdu_top/placed.v`` (top-09 outline), seeds 1 and 2
      - 7
      - pass
    * - ``build/layout/sdu_top/cts.v``, seed 1

@@ -96,73 +96,56 @@ abstract and ``--checks`` for a subset of the level's checks.
 Results
 -------
 
-The slice was checked on the routed layout of slice-10 and the tracker on that
-of tracker-06. The top is not routed yet, so ``make targets`` fails on its
-missing ``routed.def`` and ``routed.v``. The top's other checks were run on its
-placed layout (``placed.def``, ``placed.v``) and on its layout after the clock
-tree (``cts.def``, ``cts.v``), both on the abstracts of the routed partitions.
+``make targets`` was run on the routed layouts of slice-11, tracker-07 and
+top-16, the top on the abstracts of those partitions. Every item passes.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - slice-10
-     - tracker-06
-     - top, placed
-     - top, clock tree
+     - slice-11
+     - tracker-07
+     - top-16
    * - SLVT cells
-     - 625 of 26,739 (2.3%)
-     - 617 of 21,807 (2.8%)
-     - 3 of 11,174 (0.0%)
-     - 1,132 of 13,099 (8.6%)
+     - 1,094 of 26,952 (4.1%)
+     - 719 of 22,011 (3.3%)
+     - 911 of 19,630 (4.6%)
    * - fill, decap and tap cells set aside (SLVT)
-     - 36,882 (608)
-     - 25,597 (641)
-     - 3,087 (0)
-     - 3,087 (0)
+     - 36,847 (1,000)
+     - 25,990 (706)
+     - 44,620 (1,292)
    * - utilization
-     - 56.5%
-     - 55.2%
-     -
+     - 56.6%
+     - 55.1%
      -
    * - channels (um)
      -
      -
      - 10.848 each
-     - 10.848 each
    * - pins on their edges
      - 633
      - 811
-     - 1,840
      - 1,840
    * - free M6 tracks
      - 340 of 1,013 (33.6%)
      - 198 of 591 (33.5%)
      -
-     -
    * - partition M6 shapes in the bands
-     - 0 of 15,059
-     - 0 of 8,529
-     -
+     - 0 of 14,484
+     - 0 of 8,479
      -
    * - nearest partition M6 to a band (um)
      - 0.096
      - 0.096
      -
-     -
    * - top signal wiring
      -
      -
-     - none (fails)
-     - none (fails)
+     - 264,088 um, 42% of it on M7
    * - supply shapes on M8 and M9
      -
      -
-     - 825 and 296
-     - 825 and 296
-
-Every item of the slice and the tracker passes. The top passes all but its
-signal wiring, which waits for its routing.
+     - 856 and 296
 
 Self-test
 ---------
@@ -222,8 +205,9 @@ minimum spacing of 0.032 um to the abstract's M6 obstruction at the band's
 edges. The partitions' own M6 keeps at least 0.096 um from every band, so a top
 wire on an edge track is spaced correctly from partition metal. If the top's
 router keeps the spacing to the obstruction, it loses the edge track of each
-band, and slice-10 then keeps 330 of 1,013 tracks (32.6%) and tracker-06 192 of
-591 (32.5%), under a third.
+band, and the slice then keeps 330 of 1,013 tracks (32.6%) and the tracker 192 of
+591 (32.5%), under a third (figures of slice-10 and tracker-06, whose bands are the
+same).
 
 The checks do not test whether the top's own M6 over a partition stays inside
 the bands that its abstract leaves open, nor do they compare the abstract's open
