@@ -21,6 +21,7 @@ include tools/synth.mk
 -include tools/scan.mk
 -include proto/model.mk
 -include flow/targets.mk
+-include flow/flat.mk
 
 synth: build/synth/summary.txt
 
