@@ -571,6 +571,36 @@ and top registers line up within the top's skew budget. SRAM clock pins join the
 register tree of their partition. Clock gates are ``ICGx*`` cells behind the
 wrapper ``sdu_clock_gate``, with the test enable driven by ``scan_mode``.
 
+The insertion delays below are the mean clock arrival at each level's port
+registers, measured by sign-off on the routed layouts. The top delays each
+partition's clock pin by buffer stages until that partition's mean meets the
+mean of the top's own registers, so that paths between levels see no
+systematic skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mean insertion at SS
+     - at TT
+     - at FF
+     - run
+   * - ``sdu_slice``, from its clock pin
+     - 197.6 ps
+     - 149.6 ps
+     - 123.7 ps
+     - slice-11
+   * - ``sdu_tracker``, from its clock pin
+     - 178.8 ps
+     - 133.8 ps
+     - 109.5 ps
+     - tracker-07
+   * - ``sdu_top``, from ``clk``
+     - 334.9 ps
+     - 253.6 ps
+     - 210.0 ps
+     - top-17
+
 ``pclk`` (100 MHz, asynchronous to ``clk``) is used only by the APB block.
 Every crossing between the two clocks goes through a two-flop synchronizer
 behind the wrapper ``sdu_sync``. Multi-bit values cross with a request and

@@ -24,3 +24,12 @@ slice-10,sdu_slice,synthesis,routed,40.1,0.0,8.1,0.0,16.8,11,0,4705.3,slice-10.r
 tracker-04,sdu_tracker,synthesis,placed,87.8,0.0,17.2,0.0,55.0,8,,3188.1,tracker-04.rst
 tracker-05,sdu_tracker,synthesis,cts,32.9,0.0,8.0,0.0,,,,3286.0,tracker-05.rst
 tracker-06,sdu_tracker,synthesis,routed,65.7,0.0,8.0,0.0,33.0,2,0,3357.1,tracker-06.rst
+slice-11,sdu_slice,synthesis,routed,61.6,0.0,8.6,0.0,25.4,11,0,4718.2,slice-11.rst
+tracker-07,sdu_tracker,synthesis,routed,65.7,0.0,8.2,0.0,29.0,21,0,3350.2,tracker-07.rst
+top-10,sdu_top,synthesis,placed,66.3,0.0,-6.6,-509.7,,,,1965.9,top-10.rst
+top-11,sdu_top,synthesis,placed,131.3,0.0,-6.6,-531.6,84.9,6,,1968.2,top-10.rst
+top-12,sdu_top,synthesis,placed,132.5,0.0,-6.6,-524.7,102.2,9,0,1959.3,top-10.rst
+top-13,sdu_top,synthesis,placed,106.4,0.0,20.5,0.0,47.7,21,0,2073.5,top-10.rst
+top-14,sdu_top,synthesis,placed,196.1,0.0,20.4,0.0,135.0,11,0,2077.3,top-10.rst
+top-16,sdu_top,synthesis,routed,184.9,0.0,4.0,0.0,,,0,2709.9,top-10.rst
+top-17,sdu_top,synthesis,routed,184.5,0.0,6.7,0.0,,,0,2709.3,top-10.rst
