@@ -66,7 +66,7 @@ and reports the traced length and the inverters on the links between registers
 beside the required length. The trace is a diagnosis only, and the simulation
 decides.
 
-.. list-table:: ``make scan`` on the routed netlists of slice-11, tracker-07 and top-16 (top 13 s)
+.. list-table:: ``make scan`` on the routed netlists of slice-11, tracker-07 and top-17 (top 13 s)
    :header-rows: 1
    :widths: 12 18 12 12 12 34
 
@@ -166,7 +166,7 @@ check runs from that start instead.
    * - top netlist, with the routed partitions
      - figure
      - result
-   * - ``build/layout/sdu_top/routed.v`` (top-16), seed 1
+   * - ``build/layout/sdu_top/routed.v`` (top-17), seed 1
      - 7
      - pass
    * - ``build/layout/sdu_top/placed.v`` (top-09 outline), seeds 1 and 2

@@ -97,7 +97,7 @@ Results
 -------
 
 ``make targets`` was run on the routed layouts of slice-11, tracker-07 and
-top-16, the top on the abstracts of those partitions. Every item passes.
+top-17, the top on the abstracts of those partitions. Every item passes.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ top-16, the top on the abstracts of those partitions. Every item passes.
    * - figure
      - slice-11
      - tracker-07
-     - top-16
+     - top-17
    * - SLVT cells
      - 1,094 of 26,952 (4.1%)
      - 719 of 22,011 (3.3%)
