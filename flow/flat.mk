@@ -33,9 +33,9 @@ flat_registers = $(foreach vt,$(FLAT_VTS),$(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(
 flat_estimate = $(if $(filter estimated,$(FLAT_TOP_PARASITICS)),$(FLAT_ESTIMATE))
 flat_liberty = $(call flat_cells,$(1)) $(abspath $(call flat_registers,$(1))) $(FLAT_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
-# The clock gates' GCLK arcs carry a when condition that OpenSTA never sees true with the
-# enable unknown, which would leave every gated register untimed; the copies drop it, as
-# sign-off does.
+# With the when condition on the clock gates' GCLK arcs, OpenSTA passes no rising edge
+# through a gate whose enable or test enable is held at 1, as scan_mode holds it in shift,
+# and the registers behind it go untimed; the copies drop it, as sign-off does.
 $(FLAT_DIR)/liberty/%.lib: $(FLAT_PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.part
@@ -76,8 +76,11 @@ FORCE-FLAT:
 
 FLAT_SESSION_OUT ?= $(FLAT_DIR)/$(FLAT_SESSION_MODE)/$(FLAT_SESSION_CORNER)
 
+# The session runs a copy of the script, because the timer reads its script as it goes and
+# an edit during a run breaks it.
 flat-session: $(call flat_registers,$(FLAT_SESSION_CORNER)) $(flat_estimate)
 	@mkdir -p $(FLAT_SESSION_OUT)
+	@cp flow/scripts/flat_timing.tcl $(FLAT_SESSION_OUT)/flat_timing.tcl
 	@echo "flat timing: $(FLAT_SESSION_MODE) at $(FLAT_SESSION_CORNER) in $(FLAT_SESSION_OUT)"
 	@start=$$(date +%s); \
 	FLAT_MODE=$(FLAT_SESSION_MODE) FLAT_CORNER=$(FLAT_SESSION_CORNER) FLAT_OUT=$(abspath $(FLAT_SESSION_OUT)) \
@@ -90,7 +93,7 @@ flat-session: $(call flat_registers,$(FLAT_SESSION_CORNER)) $(flat_estimate)
 	FLAT_TRACKER_SPEF=$(abspath $(FLAT_TRACKER_SPEF_DIR)/$(FLAT_SESSION_CORNER).spef) \
 	FLAT_SLICES="$(FLAT_SLICES)" FLAT_TRACKER=$(FLAT_TRACKER) \
 	FLAT_SDC=$(CURDIR)/constraints/sdu_top_$(FLAT_SESSION_MODE).sdc \
-		sta -no_splash -exit flow/scripts/flat_timing.tcl > $(FLAT_SESSION_OUT)/session.log 2>&1; \
+		sta -no_splash -exit $(FLAT_SESSION_OUT)/flat_timing.tcl > $(FLAT_SESSION_OUT)/session.log 2>&1; \
 	status=$$?; \
 	echo "flat timing: $(FLAT_SESSION_MODE) at $(FLAT_SESSION_CORNER) took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	grep '^FLAT-ERROR' $(FLAT_SESSION_OUT)/session.log; \
@@ -103,7 +106,7 @@ flat-timing: flat-sessions
 
 flat-ports:
 	python3 flow/port_table.py --dir $(FLAT_DIR) --out doc/flat_ports.inc \
-		--config sdu_slice=signoff/sdu_slice.toml --config sdu_tracker=signoff/sdu_tracker.toml \
+		--config sdu_slice=signoff/sdu_slice.toml sdu_tracker=signoff/sdu_tracker.toml \
 		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
 
 flat-selftest:

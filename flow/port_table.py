@@ -60,7 +60,7 @@ def main():
     if set(parasitics) != {"SS", "FF"}:
         raise SystemExit("FAIL the func sessions do not say how the top's nets were annotated")
 
-    # one row a port bus and instance, in the netlist's port order
+    # one row a port bus and instance
     groups = {}
     hold = {(row["instance"], row["port"]): row["hold_ps"] for row in hold_rows}
     for row in setup_rows:
@@ -105,7 +105,8 @@ def main():
         "     - result",
     ]
     counts = {"met": 0, "missed": 0, "not timed": 0, "clock": 0}
-    for (instance, base), group in groups.items():
+    order = list(instances)
+    for (instance, base), group in sorted(groups.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
         bits = [bit for bit in group["bits"] if bit is not None]
         name = f"{base}[{max(bits)}:{min(bits)}]" if bits else base
         budget = None if group["direction"] == "clock" else budget_ps(configs[instances[instance]], base, group["direction"])

@@ -182,8 +182,11 @@ close $summary
 
 # The slack through a partition port is the worst slack at the leaf pins on the far side of
 # it from the net's driver, since every path that reaches them passes through the port.
+# the SRAMs are clock sinks of their partition's tree, not registers
 set registers [dict create]
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [[$pin instance] liberty_cell]
+  if {[get_property $cell is_memory]} continue
   dict set registers [get_full_name [$pin instance]] $pin
 }
 set port_registers [dict create]
