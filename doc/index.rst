@@ -12,6 +12,7 @@ buffers and writes the lines into the four L1D banks, ordered by fence epochs.
    interface
    budgets
    targets
+   flat_timing
    protocol_models
    netlist_simulation
    design_review
