@@ -17,8 +17,8 @@ channels, and the top's M7 wires over the partitions.
 
 **Status: every level gives SIGNOFF PASS** in a whole sign-off run (runs
 slice-11, tracker-07 and top-17, with all four slices placed from one master),
-and the project's own checks below pass, flat timing aside, which is listed
-under what is open. Figures that rest on the SRAM's typical-only timing view are
+and the project's own checks below pass, flat timing across the hierarchy
+included (run flat-01). Figures that rest on the SRAM's typical-only timing view are
 estimates. The sign-off deck judges a sample of the layout's windows (130 of
 648 at the top), and the top's static drop is taken with the supply at its M9
 pins.
@@ -43,7 +43,7 @@ in its commit.
 | slice setup and hold, both modes, SS/TT/FF, 5% OCV | met | setup +61.6 ps at SS, hold +8.6 ps at FF | sign-off, slice-11: SIGNOFF PASS | 2beb56e |
 | tracker setup and hold, both modes, SS/TT/FF, 5% OCV | met | setup +65.7 ps at SS, hold +8.2 ps at FF | sign-off, tracker-07: SIGNOFF PASS | b72a839 |
 | top setup and hold on the partition views, both modes, SS/TT/FF | met | setup +184.5 ps at SS, hold +6.7 ps at FF | sign-off, top-17: SIGNOFF PASS | 2a02978 |
-| setup and hold flat, both modes, SS and FF | met | see `doc/flat_timing.rst` | `make flat-timing` | this commit |
+| setup and hold flat, both modes, SS and FF | met | setup +61.6 ps at SS, hold +1.8 ps at FF (a commit input), every partition port met; partition port registers within 8.4 ps of the top's | `make flat-timing`, run flat-01 on slice-11, tracker-07, top-17 | af99a76 |
 | static IR drop | 1% a partition, 2% at the top | slice 0.65%, tracker 0.20%, top 1.77% | sign-off `ir` on slice-11, tracker-07, top-17 | 2a02978 |
 | DRC and LVS | clean | pass at every level (deck on sampled windows, no class beyond a stock block's) | sign-off `drc`, `lvs` | 2a02978 |
 | SLVT share per level | at most 28% | slice 4.1%, tracker 3.3%, top 4.6% | `make targets` on slice-11, tracker-07, top-17 | 49d6485 |
@@ -66,7 +66,10 @@ views (`make handoff`), whole sign-off runs of the slice and the tracker with
 SIGNOFF PASS, and the project's own checks listed below.
 
 Open: fast-corner hold is met by the flow's 8 ps margin alone in every level
-(+8.6, +8.2 and +6.7 ps). The top carries about 5,000
+(+8.6, +8.2 and +6.7 ps), and flat timing finds the commit inputs 4.9 ps
+tighter (+1.8 ps), since its mean clock arrival also counts the partitions'
+registers. The bound on clock offset between levels (62.5 ps, 5% of the
+period) is the project's own, since the specification gives none. The top carries about 5,000
 hold buffers, since its own registers spread over about 120 ps of clock
 arrival. L2 requests are sent round-robin, not oldest epoch first, which can
 delay an older epoch when L2 credits are few (performance only).
