@@ -25,3 +25,9 @@ uncertainty_ns = [0.008, 0.040]
 # sram power assumed for ir drop
 [power.macro_mw]
 fakeregfile_64x64 = 1.5
+
+# outline fixed at rtl freeze: 161.838 x 64.8 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10487
+max = 10488

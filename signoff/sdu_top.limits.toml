@@ -80,3 +80,9 @@ min = 2000
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 8
+
+# outline fixed at rtl freeze: 176.64 x 353.28 um, twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+min = 62403
+max = 62404

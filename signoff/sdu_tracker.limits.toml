@@ -21,3 +21,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline fixed at rtl freeze: 161.838 x 37.8 um, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6117
+max = 6118
