@@ -16,6 +16,7 @@ include tools/synth.mk
 -include tools/fourstate.mk
 -include tools/layout.mk
 -include flow/layout.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include tools/netlist_sim.mk
 -include tools/scan.mk
