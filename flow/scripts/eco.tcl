@@ -11,7 +11,7 @@ set setup_margin [expr { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::
 set hold_margin [expr { [env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
 
 proc ps { seconds } {
-  return [format %.1f [sta::time_sta_ui $seconds]]
+  return [sta::time_sta_ui $seconds]
 }
 
 # The kit's extraction rules hold a single model, so every corner takes model 0. Each corner
@@ -45,10 +45,10 @@ proc shortfalls { summary setup_margin hold_margin } {
   foreach corner $::env(CORNERS) {
     lassign [dict get $summary $corner] setup_ws setup_tns hold_ws hold_tns
     if { $setup_ws < $setup_margin } {
-      lappend found [list setup "setup $setup_ws ps at $corner"]
+      lappend found [list setup "setup [format %.2f $setup_ws] ps at $corner"]
     }
     if { $hold_ws < $hold_margin } {
-      lappend found [list hold "hold $hold_ws ps at $corner"]
+      lappend found [list hold "hold [format %.2f $hold_ws] ps at $corner"]
     }
   }
   lassign [dict get $summary limits] slew capacitance fanout
@@ -62,7 +62,7 @@ proc summary_lines { label summary } {
   set lines {}
   foreach corner $::env(CORNERS) {
     lassign [dict get $summary $corner] setup_ws setup_tns hold_ws hold_tns
-    lappend lines [format "%-7s %-6s %10s %10s %10s %10s" $label $corner $setup_ws $setup_tns $hold_ws $hold_tns]
+    lappend lines [format "%-7s %-6s %10.2f %10.2f %10.2f %10.2f" $label $corner $setup_ws $setup_tns $hold_ws $hold_tns]
   }
   return $lines
 }
@@ -99,6 +99,21 @@ proc net_snapshot { } {
   return $nets
 }
 
+# length, encoding and extent of the wires of every signal net, to find those the router changed
+proc wire_snapshot { } {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" } {
+      continue
+    }
+    set box [$wire getBBox]
+    dict set wires [$net getName] [list [$wire getLength] [$wire length] [$wire count] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $wires
+}
+
 # timing as routed
 extract_corners 5_3_fillcell
 set before [timing_summary]
@@ -109,9 +124,9 @@ report_checks -path_delay max -group_path_count 3 -format end > $::env(REPORTS_D
 report_checks -path_delay min -group_path_count 3 -format end >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
 set cells_before [cell_snapshot]
+set wires_before [wire_snapshot]
 set summary $before
 set reasons [shortfalls $summary $setup_margin $hold_margin]
-set rerouted {}
 set changed 0
 if { [llength $reasons] == 0 } {
   utl::info FLW 989 "nothing to repair: every corner meets setup by $setup_margin ps and hold by $hold_margin ps, with no slew, capacitance or fanout violation"
@@ -128,7 +143,7 @@ if { [llength $reasons] == 0 } {
 
 # Each round repairs on extracted parasitics, legalizes, routes the changed nets and extracts
 # again, so that a second round takes up what the first one's routing left.
-set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2 }]
+set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 3 }]
 for { set round 1 } { $round <= $rounds && [llength $reasons] > 0 } { incr round } {
   utl::info FLW 981 "round $round repairs [join [lmap reason $reasons { lindex $reason 1 }] {; }] (margins: setup $setup_margin ps, hold $hold_margin ps)"
   set round_cells [cell_snapshot]
@@ -214,9 +229,7 @@ for { set round 1 } { $round <= $rounds && [llength $reasons] > 0 } { incr round
     break
   }
   set changed 1
-  foreach name $touched {
-    dict set rerouted $name 1
-  }
+  utl::info FLW 991 "round $round: [llength $touched] nets to route again for [dict size $changed_cells] new, resized or moved cells"
 
   # routing of the changed nets
   global_route -end_incremental
@@ -292,8 +305,8 @@ dict for {name state} $cells_before {
   }
 }
 set routed_again {}
-foreach name [dict keys $rerouted] {
-  if { [$block findNet $name] != "NULL" } {
+dict for {name wire} [wire_snapshot] {
+  if { ![dict exists $wires_before $name] || [dict get $wires_before $name] != $wire } {
     lappend routed_again $name
   }
 }
