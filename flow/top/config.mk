@@ -14,6 +14,9 @@ view_corner_WC = ss
 view_corner_TC = tt
 view_corner_BC = ff
 export ADDITIONAL_LIBS = $(VIEWS)/sdu_slice_$(view_corner_$(CORNER)).lib $(VIEWS)/sdu_tracker_$(view_corner_$(CORNER)).lib
+# The SRAM library is read as in sign-off, so that the SRAM derate of the constraints finds
+# its cell, although the SRAMs lie inside the slices.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_GDS = $(PARTITIONS)/sdu_slice/results/asap7/sdu_slice/base/6_final.gds \
                         $(PARTITIONS)/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds
 
