@@ -14,3 +14,10 @@ export TNS_END_PERCENT = 100
 
 # supplies and macros checked on the placed level, after repair has added its cells
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/checks_placed.tcl
+
+# constraints checked where the flow reads them after synthesis, after the floorplan and
+# after global placement
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl

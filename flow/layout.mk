@@ -54,7 +54,7 @@ define export_stage
 		$(OPENROAD_EXE) -exit -no_init -no_splash $(LAYOUT)/scripts/export_stage.tcl
 endef
 
-FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,common.tcl pin_plan.tcl scan_swap.tcl top_bands.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,common.tcl pin_plan.tcl scan_swap.tcl top_bands.tcl check_constraints.tcl)
 
 # floorplan: outline, pins, macros, keep-outs, taps, grid and scan flops
 $(LAYOUT_BUILD)/%/floorplan.def: $$(call content,$$($$*_NETLIST)) $$(call content,$$($$*_SDC)) $$(call content,$(LAYOUT)/outline.mk) $$(call content,$(LAYOUT)/common.mk) \
