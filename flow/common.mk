@@ -21,3 +21,6 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
+
+# the router's own hold repair arguments, at global route as after the tree
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/repair_args.tcl

@@ -160,7 +160,7 @@ for { set round 1 } { $round <= $rounds && [llength $reasons] > 0 } { incr round
   }
 
   # Setup repair can take hold slack, so hold is judged again after it. Options of the
-  # router's own for this repair come from ECO_HOLD_ARGS.
+  # router's own for this repair come from HOLD_REPAIR_ARGS.
   set hold_short [expr { [lsearch -index 0 $reasons hold] >= 0 }]
   foreach corner $::env(CORNERS) {
     if { [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] < $hold_margin } {
@@ -168,7 +168,7 @@ for { set round 1 } { $round <= $rounds && [llength $reasons] > 0 } { incr round
     }
   }
   if { $hold_short } {
-    repair_timing_helper -hold {*}[env_var_or_empty ECO_HOLD_ARGS]
+    repair_timing_helper -hold {*}[env_var_or_empty HOLD_REPAIR_ARGS]
   }
 
   # Cells that repair left alone are locked while the new and resized ones are legalized,

@@ -10,6 +10,7 @@ report_clock_latency -clocks clk
 report_clock_skew -setup -clocks clk
 report_clock_skew -hold -clocks clk
 
+source [file join [file dirname [info script]] repair_args.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
