@@ -11,6 +11,45 @@ set views $::env(VIEW_DIR)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
+# The tree above balances a block by its clock tree path, which the model gives as the
+# earliest and the latest register. Both become the mean register arrival, from which the
+# block's port budgets count, so that the tree above lines up the port registers.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set stream [open $views/${design}_$corner.lib]
+set model [read $stream]
+close $stream
+foreach clock [get_clocks *] {
+  set port [get_full_name [get_property $clock sources]]
+  set insertion [format %.2f [mean_clock_arrival [get_full_name $clock]]]
+  set first [string first "pin(\"$port\")" $model]
+  set last [string first "\n    \}" $model $first]
+  if { $first < 0 || $last < 0 } {
+    utl::error FLW 972 "pin $port not found in the $corner model"
+  }
+  set section [string range $model $first [expr { $last - 1 }]]
+  set tables 0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $section]
+    foreach edge {cell_rise cell_fall} {
+      set open [string first "values(\"" $section [string first $edge $section $at]]
+      set close [string first "\")" $section $open]
+      if { $at < 0 || $open < 0 || $close < 0 } {
+        utl::error FLW 973 "$kind $edge of $port not found in the $corner model"
+      }
+      set count [llength [split [string range $section [expr { $open + 8 }] [expr { $close - 1 }]] ,]]
+      set values [join [lrepeat $count $insertion] ,]
+      set section [string replace $section [expr { $open + 8 }] [expr { $close - 1 }] $values]
+      incr tables
+    }
+  }
+  set model [string replace $model $first [expr { $last - 1 }] $section]
+  utl::info FLW 971 "$design $corner model: clock tree path of $port set to $insertion ps in $tables tables"
+}
+set stream [open $views/${design}_$corner.lib w]
+puts -nonewline $stream $model
+close $stream
+
 if { $corner == "ss" && $design == "sdu_top" } {
   write_abstract_lef $views/$design.lef
 } elseif { $corner == "ss" } {

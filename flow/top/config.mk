@@ -47,14 +47,19 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = scan_in[0] scan_out[0] clk scan_in[1] scan_out[1] pclk
 
-# clock tree to the top's registers and the partitions' clock pins, balanced against the
-# insertion that each partition's view gives, then repair on the port budgets
+# Clock tree to the top's registers and the partitions' clock pins. Each partition's view
+# gives its mean register arrival as its clock tree path, so the tree builder balances the
+# partitions' port registers against the top's own. The chains are stitched again by leaf
+# group once the tree stands, then repair follows on the port budgets.
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_top.tcl
-# mean clock arrival at each partition's port registers at SS, in ps, from its sign-off run
-export PARTITION_CLOCK_INSERTION = sdu_slice 198 sdu_tracker 178
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -repair_clock_nets -max_skew 30 \
+export CTS_ARGS = -repair_clock_nets -max_skew 20 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# Clock nets route on M5 and above, as the estimates before routing take them; on M4 the
+# global route priced the top's tree 40 ps later at FF than routing made it, and hold repair
+# there added about 2,800 buffers that the routed design did not need.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # repair after the tree, at both corners, each with the partitions' view of that corner
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS)/sdu_slice_ss.lib $(VIEWS)/sdu_tracker_ss.lib
