@@ -17,6 +17,8 @@ include tools/synth.mk
 -include tools/layout.mk
 -include flow/layout.mk
 -include flow/eco.mk
+-include flow/guards.mk
+-include flow/pin_order.mk
 -include tb/bench.mk
 -include tools/netlist_sim.mk
 -include tools/scan.mk
@@ -55,7 +57,7 @@ $(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v
 # Every level from the sources to GDS and its hand-off views, then a whole sign-off run of each
 # level in turn and the project's own checks. Every part runs, and any failure fails the target.
 OWN_CHECKS := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
-	flat-timing flat-selftest
+	flat-timing flat-selftest pin-order pin-order-selftest guards-selftest
 
 signoff:
 	$(MAKE) synth equiv
@@ -68,12 +70,12 @@ signoff:
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.
 CI_STEPS := function-sdu_slice function-sdu_tracker function-sdu_top synth place-slice placed-equiv \
-	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check
+	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest
 CI_JOBS ?= 4
 
 ci-place-slice: ci-synth
 ci-placed-equiv ci-early-sdu_slice ci-floorplan-check: ci-place-slice
-ci-early-sdu_tracker ci-early-sdu_top: ci-synth
+ci-early-sdu_tracker ci-early-sdu_top ci-guards-selftest: ci-synth
 
 ci-%:
 	@mkdir -p build/ci

@@ -113,7 +113,7 @@ images:
 SLICE_RESULTS := $(call results,sdu_slice)
 routed_def_sdu_slice = $(LAYOUT_BUILD)/sdu_slice/routed.def
 SLICE_FLOW_SDC := $(LAYOUT_BUILD)/sdu_slice/flow.sdc
-CTS_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,sram_clocks_off.tcl post_cts.tcl)
+CTS_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,sram_clocks_off.tcl post_cts.tcl repair_args.tcl)
 route_slice = $(call orfs,sdu_slice) CORNERS='slow fast' LEVEL_SDC=$(SLICE_FLOW_SDC)
 
 $(LAYOUT_BUILD)/sdu_slice/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
@@ -130,8 +130,12 @@ $(LAYOUT_BUILD)/sdu_slice/grt.done: $(LAYOUT_BUILD)/sdu_slice/cts.def
 	$(route_slice) do-grt
 	touch $@
 
-$(LAYOUT_BUILD)/sdu_slice/routed.def: $(LAYOUT_BUILD)/sdu_slice/grt.done
+# routing, then the post-route ECO on the extracted layout before the finish
+ECO_DEPENDS := $(call content,$(LAYOUT)/scripts/eco.tcl $(LAYOUT)/eco.mk)
+
+$(LAYOUT_BUILD)/sdu_slice/routed.def: $(LAYOUT_BUILD)/sdu_slice/grt.done $(ECO_DEPENDS)
 	$(route_slice) do-route
+	$(call eco_stage,$(route_slice),$(SLICE_RESULTS))
 	$(route_slice) do-finish
 	$(route_slice) do-gds
 	$(call export_stage,sdu_slice,6_final,routed)
@@ -152,7 +156,7 @@ TRACKER_ROUTE := $(LAYOUT_BUILD)/sdu_tracker/routed
 TRACKER_ROUTE_RESULTS := $(LAYOUT_BUILD)/sdu_tracker/results/asap7/sdu_tracker/routed
 routed_def_sdu_tracker = $(TRACKER_ROUTE)/routed.def
 TRACKER_FLOW_SDC := $(TRACKER_ROUTE)/flow.sdc
-TRACKER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,scan_stitch.tcl post_cts_tracker.tcl)
+TRACKER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,scan_stitch.tcl post_cts_tracker.tcl repair_args.tcl)
 orfs_tracker = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT)/tracker/route.mk WORK_HOME=$(LAYOUT_BUILD)/sdu_tracker FLOW_VARIANT=routed \
 	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST_FILES=$(sdu_tracker_NETLIST) SDC_FILE=$(sdu_tracker_SDC) \
@@ -184,8 +188,9 @@ $(TRACKER_ROUTE)/grt.done: $(TRACKER_ROUTE)/cts.def
 	$(route_tracker) do-grt
 	touch $@
 
-$(TRACKER_ROUTE)/routed.def: $(TRACKER_ROUTE)/grt.done
+$(TRACKER_ROUTE)/routed.def: $(TRACKER_ROUTE)/grt.done $(ECO_DEPENDS)
 	$(route_tracker) do-route
+	$(call eco_stage,$(route_tracker),$(TRACKER_ROUTE_RESULTS))
 	$(route_tracker) do-finish
 	$(route_tracker) do-gds
 	$(call export_tracker,6_final,routed)
@@ -235,7 +240,7 @@ $(TOP_FLOW_SDC): $(call content,$(sdu_top_SDC) $(LAYOUT)/top/scan_flow.sdc)
 	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' -e '/chain inputs reach only/d' $(sdu_top_SDC) > $@
 	cat $(LAYOUT)/top/scan_flow.sdc >> $@
 
-$(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $(call content,$(LAYOUT)/scripts/post_cts_top.tcl)
+$(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $(call content,$(LAYOUT)/scripts/post_cts_top.tcl $(LAYOUT)/scripts/scan_reorder.tcl $(LAYOUT)/scripts/repair_args.tcl)
 	$(route_top) do-cts
 	$(call export_stage,sdu_top,4_cts,cts)
 
@@ -244,8 +249,9 @@ $(LAYOUT_BUILD)/sdu_top/grt.done: $(LAYOUT_BUILD)/sdu_top/cts.def
 	$(route_top) do-grt
 	touch $@
 
-$(LAYOUT_BUILD)/sdu_top/routed.def: $(LAYOUT_BUILD)/sdu_top/grt.done
+$(LAYOUT_BUILD)/sdu_top/routed.def: $(LAYOUT_BUILD)/sdu_top/grt.done $(ECO_DEPENDS)
 	$(route_top) do-route
+	$(call eco_stage,$(route_top),$(TOP_RESULTS))
 	$(route_top) do-finish
 	$(route_top) do-gds
 	$(call export_stage,sdu_top,6_final,routed)
@@ -286,3 +292,15 @@ $(HANDOFF)/%.done: $(VIEWS)/%.done
 
 .PHONY: handoff
 handoff: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done
+
+# clock arrivals of the top's registers and its hold buffers by path class, on a stage's
+# database, for the run records
+CLOCK_REPORT_STAGE ?= 6_final
+CLOCK_REPORT_DIR ?= $(LAYOUT_BUILD)/sdu_top/clock_report/$(CLOCK_REPORT_STAGE)
+clock-report-top:
+	sed '/set_driving_cell/d' $(TOP_RESULTS)/$(CLOCK_REPORT_STAGE).sdc > $(TOP_RESULTS)/$(CLOCK_REPORT_STAGE)_report.sdc
+	for corner in WC BC; do \
+	  $(call orfs,sdu_top) run RUN_SCRIPT=$(LAYOUT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNER=$$corner REPORT_ODB=$(CLOCK_REPORT_STAGE).odb REPORT_SDC=$(CLOCK_REPORT_STAGE)_report.sdc \
+	    $(if $(filter 6_final,$(CLOCK_REPORT_STAGE)),REPORT_SPEF=$(TOP_RESULTS)/6_final.spef) REPORT_DIR=$(CLOCK_REPORT_DIR) || exit 1; \
+	done
