@@ -12,6 +12,7 @@ PLACED_SLICE_DEF ?= $(CURDIR)/build/layout/sdu_slice/placed.def
 .PHONY: all synth equiv early function ci ci-steps signoff
 all: synth
 
+include flow/stamps.mk
 include tools/synth.mk
 -include tools/fourstate.mk
 -include tools/layout.mk
@@ -47,8 +48,9 @@ early-%: build/synth/%/synth.v
 floorplan-check:
 	python3 flow/check_floorplan.py --chains
 
-# the layout names the netlists by their absolute paths
-$(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v
+# The layout names the netlists by their absolute paths. Each is named here, so that make
+# does not take it for an intermediate file, which it would not build again once deleted.
+$(foreach level,$(LEVELS),$(CURDIR)/build/synth/$(level)/synth.v): $(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v
 	@:
 
 # Every level from the sources to GDS and its hand-off views, then a whole sign-off run of each

@@ -7,19 +7,6 @@ export FLOW_HOME
 
 include $(LAYOUT_ROOT)/tools/layout.mk
 
-# A stage is redone when the content of an input changes, not its date, so that a new checkout
-# beside a kept build folder redoes nothing. Each input is stood in for by its checksum, which
-# is written again only when it differs.
-STAMPS := $(LAYOUT_BUILD)/stamps
-content = $(patsubst $(LAYOUT_ROOT)/%,$(STAMPS)/%.sum,$(abspath $(1)))
-
-$(STAMPS)/%.sum: $(LAYOUT_ROOT)/% FORCE
-	@mkdir -p $(@D)
-	@sha1sum < $< | cmp -s - $@ 2>/dev/null || sha1sum < $< > $@
-
-.PHONY: FORCE
-FORCE:
-
 .SECONDEXPANSION:
 
 # inputs of each level: netlist and functional constraints
@@ -32,6 +19,7 @@ sdu_top_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_top_func.sdc
 config_sdu_slice := slice
 config_sdu_tracker := tracker
 config_sdu_top := top
+config_files = $(LAYOUT)/$(config_$(1))/config.mk $(LAYOUT)/outline.mk $(LAYOUT)/common.mk
 
 # Runs are pinned to a fixed set of cores, at most two runs side by side.
 LAYOUT_THREADS ?= 4
@@ -54,34 +42,66 @@ define export_stage
 		$(OPENROAD_EXE) -exit -no_init -no_splash $(LAYOUT)/scripts/export_stage.tcl
 endef
 
-FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,common.tcl pin_plan.tcl scan_swap.tcl top_bands.tcl)
+# A stage that runs the flow also depends on the OpenROAD executable, which the flow takes
+# from the environment. The cores that it is pinned to are left out of its commands, since
+# they do not change a result.
+stage = $(call commands,$(1)$(addprefix .,$(2)),$(subst taskset -c $(LAYOUT_CPUS) ,,$(call $(1),$(2))) OPENROAD_EXE=$(OPENROAD_EXE))
 
-# floorplan: outline, pins, macros, keep-outs, taps, grid and scan flops
-$(LAYOUT_BUILD)/%/floorplan.def: $$(call content,$$($$*_NETLIST)) $$(call content,$$($$*_SDC)) $$(call content,$(LAYOUT)/outline.mk) $$(call content,$(LAYOUT)/common.mk) \
-		$$(call content,$(LAYOUT)/$$(config_$$*)/config.mk $(FLOORPLAN_SCRIPTS) $(LAYOUT)/scripts/pins_$$(config_$$*).tcl)
-	$(call orfs,$*) synth
-	$(call orfs,$*) do-floorplan
-	$(call export_stage,$*,2_floorplan,floorplan)
+# Scripts that each stage reads, directly or through another script. A stage is redone with
+# the one before it, so a script is listed at the first stage of a level that reads it.
+floorplan_scripts := layer_rc.tcl export_stage.tcl pin_plan.tcl common.tcl scan_swap.tcl
+floorplan_scripts_sdu_slice := $(floorplan_scripts) pins_slice.tcl macros_slice.tcl macro_plan_slice.tcl \
+	pdn_partition.tcl top_bands.tcl
+floorplan_scripts_sdu_tracker := $(floorplan_scripts) pins_tracker.tcl pdn_partition.tcl top_bands.tcl
+floorplan_scripts_sdu_top := $(floorplan_scripts) pins_top.tcl partitions_top.tcl macro_plan_top.tcl pdn_top.tcl
+place_scripts := checks_placed.tcl check_supplies.tcl
+place_scripts_sdu_slice := $(place_scripts) check_macros.tcl scan_stitch.tcl
+place_scripts_sdu_tracker := $(place_scripts)
+place_scripts_sdu_top := $(place_scripts) check_macros.tcl scan_stitch.tcl
+scripts = $(addprefix $(LAYOUT)/scripts/,$(1))
 
-PLACED_CHECKS := $(addprefix $(LAYOUT)/scripts/,checks_placed.tcl check_supplies.tcl check_macros.tcl)
+# Floorplan: outline, pins, macros, keep-outs, taps, grid and scan flops. The flow's own
+# synthesis step, which reads the netlist, goes by dates and is cleared first.
+define floorplan
+$(call orfs,$(1)) clean_synth
+$(call orfs,$(1)) synth
+$(call orfs,$(1)) do-floorplan
+$(call export_stage,$(1),2_floorplan,floorplan)
+endef
 
-# global and detailed placement with the supply and macro checks, then timing and congestion
-# in the level's own setting
-$(LAYOUT_BUILD)/%/placed.def: $(LAYOUT_BUILD)/%/floorplan.def $(call content,$(PLACED_CHECKS))
-	$(call orfs,$*) do-place
-	$(call export_stage,$*,3_place,placed)
-	$(call orfs,$*) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
+$(LAYOUT_BUILD)/%/floorplan.def: $$(call stage,floorplan,$$*) $$(call content,$$($$*_NETLIST) $$($$*_SDC) \
+		$$(call config_files,$$*) $$(call scripts,$$(floorplan_scripts_$$*)))
+	$(call floorplan,$*)
 
-# timing and congestion of the placed level again, after a change to the report alone
+# global and detailed placement with the supply and macro checks
+define place
+$(call orfs,$(1)) do-place
+$(call export_stage,$(1),3_place,placed)
+endef
+
+$(LAYOUT_BUILD)/%/placed.def: $(LAYOUT_BUILD)/%/floorplan.def $$(call stage,place,$$*) \
+		$$(call content,$$(call scripts,$$(place_scripts_$$*)))
+	$(call place,$*)
+
+# Timing and congestion of the placed level in its own setting. The report is a stage of its
+# own, which the clock tree waits for without depending on it, so that a change to the report
+# alone redoes nothing else.
+report_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
+
+define placed_report
+$(call report_placed,$(1))
+touch $(LAYOUT_BUILD)/$(1)/placed_report.done
+endef
+
+$(LAYOUT_BUILD)/%/placed_report.done: $(LAYOUT_BUILD)/%/placed.def $$(call stage,placed_report,$$*) \
+		$$(call content,$(call scripts,report_placed.tcl))
+	$(call placed_report,$*)
+
+# the placed level's report again, even when nothing that it reads has changed
 report-%:
-	$(call orfs,sdu_$*) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
+	$(call report_placed,sdu_$*)
 
-$(LAYOUT_BUILD)/sdu_top/floorplan.def: $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done \
-	$(call content,$(LAYOUT)/scripts/partitions_top.tcl) $(call content,$(LAYOUT)/scripts/macro_plan_top.tcl) $(call content,$(LAYOUT)/scripts/pdn_top.tcl)
-
-$(LAYOUT_BUILD)/sdu_slice/floorplan.def: $(call content,$(LAYOUT)/scripts/macros_slice.tcl) $(call content,$(LAYOUT)/scripts/macro_plan_slice.tcl) \
-	$(call content,$(LAYOUT)/scripts/pdn_partition.tcl)
-$(LAYOUT_BUILD)/sdu_tracker/floorplan.def: $(call content,$(LAYOUT)/scripts/pdn_partition.tcl)
+$(LAYOUT_BUILD)/sdu_top/floorplan.def: $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
 
 .PHONY: outline floorplan-slice floorplan-tracker floorplan-top place-slice place-tracker place-top
 .PHONY: images
@@ -93,9 +113,9 @@ outline:
 floorplan-slice: $(LAYOUT_BUILD)/sdu_slice/floorplan.def
 floorplan-tracker: $(LAYOUT_BUILD)/sdu_tracker/floorplan.def
 floorplan-top: $(LAYOUT_BUILD)/sdu_top/floorplan.def
-place-slice: $(LAYOUT_BUILD)/sdu_slice/placed.def
-place-tracker: $(LAYOUT_BUILD)/sdu_tracker/placed.def
-place-top: $(LAYOUT_BUILD)/sdu_top/placed.def
+place-slice: $(LAYOUT_BUILD)/sdu_slice/placed.def $(LAYOUT_BUILD)/sdu_slice/placed_report.done
+place-tracker: $(LAYOUT_BUILD)/sdu_tracker/placed.def $(LAYOUT_BUILD)/sdu_tracker/placed_report.done
+place-top: $(LAYOUT_BUILD)/sdu_top/placed.def $(LAYOUT_BUILD)/sdu_top/placed_report.done
 
 # pictures of the placed levels for the documents
 IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
@@ -107,34 +127,50 @@ images:
 		openroad -no_init -exit $(LAYOUT)/scripts/image.tcl || exit 1; \
 	done
 
-# The slice's own clock tree, routing and GDS, from its placed database. Repair after the
-# tree runs at both corners, on the functional constraints with the scan controls left free,
-# so that shift paths get hold repair too.
-SLICE_RESULTS := $(call results,sdu_slice)
-routed_def_sdu_slice = $(LAYOUT_BUILD)/sdu_slice/routed.def
-SLICE_FLOW_SDC := $(LAYOUT_BUILD)/sdu_slice/flow.sdc
-CTS_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,sram_clocks_off.tcl post_cts.tcl)
-route_slice = $(call orfs,sdu_slice) CORNERS='slow fast' LEVEL_SDC=$(SLICE_FLOW_SDC)
-
-$(LAYOUT_BUILD)/sdu_slice/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
-
-$(SLICE_FLOW_SDC): $(call content,$(sdu_slice_SDC))
-	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' $(sdu_slice_SDC) > $@
-
-$(LAYOUT_BUILD)/sdu_slice/cts.def: $(LAYOUT_BUILD)/sdu_slice/placed.def $(SLICE_FLOW_SDC) $(call content,$(CTS_SCRIPTS))
-	$(route_slice) do-cts
-	$(call export_stage,sdu_slice,4_cts,cts)
+# Clock tree, routing and GDS of a level from its placed database, each stage in the level's
+# folder through its own flow and export. Repair after the tree runs at both corners, on the
+# functional constraints with the scan controls left free, so that shift paths get hold
+# repair too.
+define cts
+$(route_$(1)) do-cts
+$(call export_$(1),4_cts,cts)
+endef
 
 # global route with its repair; judge congestion and timing here before routing in detail
-$(LAYOUT_BUILD)/sdu_slice/grt.done: $(LAYOUT_BUILD)/sdu_slice/cts.def
-	$(route_slice) do-grt
-	touch $@
+define grt
+$(route_$(1)) do-grt
+touch $(route_dir_$(1))/grt.done
+endef
 
-$(LAYOUT_BUILD)/sdu_slice/routed.def: $(LAYOUT_BUILD)/sdu_slice/grt.done
-	$(route_slice) do-route
-	$(route_slice) do-finish
-	$(route_slice) do-gds
-	$(call export_stage,sdu_slice,6_final,routed)
+define route
+$(route_$(1)) do-route
+$(route_$(1)) do-finish
+$(route_$(1)) do-gds
+$(call export_$(1),6_final,routed)
+endef
+
+flow_sdc = sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d'
+
+# the slice's own clock tree, routing and GDS
+SLICE_RESULTS := $(call results,sdu_slice)
+SLICE_FLOW_SDC := $(LAYOUT_BUILD)/sdu_slice/flow.sdc
+route_dir_sdu_slice := $(LAYOUT_BUILD)/sdu_slice
+route_sdu_slice = $(call orfs,sdu_slice) CORNERS='slow fast' LEVEL_SDC=$(SLICE_FLOW_SDC)
+export_sdu_slice = $(call export_stage,sdu_slice,$(1),$(2))
+slice_flow_sdc = $(flow_sdc) $(sdu_slice_SDC) > $(SLICE_FLOW_SDC)
+
+$(SLICE_FLOW_SDC): $$(call commands,slice_flow_sdc,$$(slice_flow_sdc)) $$(call content,$(sdu_slice_SDC))
+	$(slice_flow_sdc)
+
+$(LAYOUT_BUILD)/sdu_slice/cts.def: $(LAYOUT_BUILD)/sdu_slice/placed.def $(SLICE_FLOW_SDC) $$(call stage,cts,sdu_slice) \
+		$$(call content,$(call scripts,sram_clocks_off.tcl post_cts.tcl)) | $(LAYOUT_BUILD)/sdu_slice/placed_report.done
+	$(call cts,sdu_slice)
+
+$(LAYOUT_BUILD)/sdu_slice/grt.done: $(LAYOUT_BUILD)/sdu_slice/cts.def $$(call stage,grt,sdu_slice)
+	$(call grt,sdu_slice)
+
+$(LAYOUT_BUILD)/sdu_slice/routed.def: $(LAYOUT_BUILD)/sdu_slice/grt.done $$(call stage,route,sdu_slice)
+	$(call route,sdu_slice)
 
 .PHONY: cts-slice grt-slice route-slice image-slice-routed
 cts-slice: $(LAYOUT_BUILD)/sdu_slice/cts.def
@@ -150,48 +186,59 @@ image-slice-routed: $(LAYOUT_BUILD)/sdu_slice/routed.def
 # a variant of its own, so that the placed tracker that the top reads stays as it is.
 TRACKER_ROUTE := $(LAYOUT_BUILD)/sdu_tracker/routed
 TRACKER_ROUTE_RESULTS := $(LAYOUT_BUILD)/sdu_tracker/results/asap7/sdu_tracker/routed
-routed_def_sdu_tracker = $(TRACKER_ROUTE)/routed.def
 TRACKER_FLOW_SDC := $(TRACKER_ROUTE)/flow.sdc
-TRACKER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT)/scripts/,scan_stitch.tcl post_cts_tracker.tcl)
 orfs_tracker = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT)/tracker/route.mk WORK_HOME=$(LAYOUT_BUILD)/sdu_tracker FLOW_VARIANT=routed \
 	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST_FILES=$(sdu_tracker_NETLIST) SDC_FILE=$(sdu_tracker_SDC) \
 	DONT_USE_CELLS='$(DONT_USE)'
-route_tracker = $(orfs_tracker) CORNERS='slow fast' LEVEL_SDC=$(TRACKER_FLOW_SDC)
-export_tracker = STAGE_ODB=$(TRACKER_ROUTE_RESULTS)/$(1).odb STAGE_DEF=$(TRACKER_ROUTE)/$(2).def \
+route_dir_sdu_tracker := $(TRACKER_ROUTE)
+route_sdu_tracker = $(orfs_tracker) CORNERS='slow fast' LEVEL_SDC=$(TRACKER_FLOW_SDC)
+export_sdu_tracker = STAGE_ODB=$(TRACKER_ROUTE_RESULTS)/$(1).odb STAGE_DEF=$(TRACKER_ROUTE)/$(2).def \
 	STAGE_NETLIST=$(TRACKER_ROUTE)/$(2).v $(OPENROAD_EXE) -exit -no_init -no_splash $(LAYOUT)/scripts/export_stage.tcl
 
-$(TRACKER_FLOW_SDC): $(call content,$(sdu_tracker_SDC))
-	mkdir -p $(@D)
-	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' $(sdu_tracker_SDC) > $@
+define tracker_flow_sdc
+mkdir -p $(TRACKER_ROUTE)
+$(flow_sdc) $(sdu_tracker_SDC) > $(TRACKER_FLOW_SDC)
+endef
 
-$(TRACKER_ROUTE)/placed.def: $(call content,$(sdu_tracker_NETLIST)) $(call content,$(sdu_tracker_SDC)) $(call content,$(LAYOUT)/outline.mk) $(call content,$(LAYOUT)/common.mk) \
-		$(call content,$(LAYOUT)/tracker/config.mk) $(call content,$(LAYOUT)/tracker/route.mk) $(call content,$(FLOORPLAN_SCRIPTS)) $(call content,$(PLACED_CHECKS)) \
-		$(call content,$(LAYOUT)/scripts/pins_tracker.tcl) $(call content,$(LAYOUT)/scripts/pdn_partition.tcl) $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
-	mkdir -p $(@D)
-	$(orfs_tracker) synth
-	$(orfs_tracker) do-floorplan
-	$(orfs_tracker) do-place
-	$(call export_tracker,3_place,placed)
-	$(orfs_tracker) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
+$(TRACKER_FLOW_SDC): $$(call commands,tracker_flow_sdc,$$(tracker_flow_sdc)) $$(call content,$(sdu_tracker_SDC))
+	$(tracker_flow_sdc)
 
-$(TRACKER_ROUTE)/cts.def: $(TRACKER_ROUTE)/placed.def $(TRACKER_FLOW_SDC) $(call content,$(TRACKER_ROUTE_SCRIPTS)) $(call content,$(LAYOUT)/tracker/route.mk)
-	$(route_tracker) do-cts
-	$(call export_tracker,4_cts,cts)
+define place_tracker_scan
+mkdir -p $(TRACKER_ROUTE)
+$(orfs_tracker) clean_synth
+$(orfs_tracker) synth
+$(orfs_tracker) do-floorplan
+$(orfs_tracker) do-place
+$(call export_sdu_tracker,3_place,placed)
+endef
 
-# global route with its repair; judge congestion and timing here before routing in detail
-$(TRACKER_ROUTE)/grt.done: $(TRACKER_ROUTE)/cts.def
-	$(route_tracker) do-grt
-	touch $@
+$(TRACKER_ROUTE)/placed.def: $$(call stage,place_tracker_scan) $$(call content,$(sdu_tracker_NETLIST) $(sdu_tracker_SDC) \
+		$(call config_files,sdu_tracker) $(LAYOUT)/tracker/route.mk \
+		$(call scripts,$(floorplan_scripts_sdu_tracker) $(place_scripts_sdu_tracker) scan_stitch.tcl))
+	$(place_tracker_scan)
 
-$(TRACKER_ROUTE)/routed.def: $(TRACKER_ROUTE)/grt.done
-	$(route_tracker) do-route
-	$(route_tracker) do-finish
-	$(route_tracker) do-gds
-	$(call export_tracker,6_final,routed)
+define tracker_placed_report
+$(orfs_tracker) run RUN_SCRIPT=$(LAYOUT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
+touch $(TRACKER_ROUTE)/placed_report.done
+endef
+
+$(TRACKER_ROUTE)/placed_report.done: $(TRACKER_ROUTE)/placed.def $$(call stage,tracker_placed_report) \
+		$$(call content,$(call scripts,report_placed.tcl))
+	$(tracker_placed_report)
+
+$(TRACKER_ROUTE)/cts.def: $(TRACKER_ROUTE)/placed.def $(TRACKER_FLOW_SDC) $$(call stage,cts,sdu_tracker) \
+		$$(call content,$(call scripts,post_cts_tracker.tcl)) | $(TRACKER_ROUTE)/placed_report.done
+	$(call cts,sdu_tracker)
+
+$(TRACKER_ROUTE)/grt.done: $(TRACKER_ROUTE)/cts.def $$(call stage,grt,sdu_tracker)
+	$(call grt,sdu_tracker)
+
+$(TRACKER_ROUTE)/routed.def: $(TRACKER_ROUTE)/grt.done $$(call stage,route,sdu_tracker)
+	$(call route,sdu_tracker)
 
 .PHONY: place-tracker-scan cts-tracker grt-tracker route-tracker image-tracker-routed
-place-tracker-scan: $(TRACKER_ROUTE)/placed.def
+place-tracker-scan: $(TRACKER_ROUTE)/placed.def $(TRACKER_ROUTE)/placed_report.done
 cts-tracker: $(TRACKER_ROUTE)/cts.def
 grt-tracker: $(TRACKER_ROUTE)/grt.done
 route-tracker: $(TRACKER_ROUTE)/routed.def
@@ -210,14 +257,18 @@ view_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
 view_flow_sdu_slice = $(call orfs,sdu_slice)
 view_flow_sdu_tracker = $(orfs_tracker)
 
-$(VIEWS)/%.done: $$(routed_def_$$*) $$(call content,$(LAYOUT)/scripts/abstract.tcl)
-	mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' $(view_results_$*)/6_final.sdc > $(view_results_$*)/6_final_views.sdc
-	for pair in $(VIEW_CORNERS); do \
-	  $(view_flow_$*) run RUN_SCRIPT=$(LAYOUT)/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$${pair%:*} \
-	    VIEW_CORNER=$${pair%:*} CORNER=$${pair#*:} VIEW_DIR=$(VIEWS) || exit 1; \
-	done
-	touch $@
+define views
+mkdir -p $(VIEWS)
+sed '/set_driving_cell/d' $(view_results_$(1))/6_final.sdc > $(view_results_$(1))/6_final_views.sdc
+for pair in $(VIEW_CORNERS); do \
+  $(view_flow_$(1)) run RUN_SCRIPT=$(LAYOUT)/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$${pair%:*} \
+    VIEW_CORNER=$${pair%:*} CORNER=$${pair#*:} VIEW_DIR=$(VIEWS) || exit 1; \
+done
+touch $(VIEWS)/$(1).done
+endef
+
+$(VIEWS)/%.done: $$(route_dir_$$*)/routed.def $$(call stage,views,$$*) $$(call content,$(call scripts,abstract.tcl))
+	$(call views,$*)
 
 .PHONY: views
 views: $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
@@ -226,29 +277,28 @@ views: $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
 # views. The tree builder reads each partition's clock insertion from its timing view.
 TOP_RESULTS := $(call results,sdu_top)
 TOP_FLOW_SDC := $(LAYOUT_BUILD)/sdu_top/flow.sdc
-route_top = $(call orfs,sdu_top) CORNERS='slow fast' LEVEL_SDC=$(TOP_FLOW_SDC)
+route_dir_sdu_top := $(LAYOUT_BUILD)/sdu_top
+route_sdu_top = $(call orfs,sdu_top) CORNERS='slow fast' LEVEL_SDC=$(TOP_FLOW_SDC)
+export_sdu_top = $(call export_stage,sdu_top,$(1),$(2))
 
-$(LAYOUT_BUILD)/sdu_top/placed.def: $(call content,$(LAYOUT)/scripts/scan_stitch.tcl)
+define top_flow_sdc
+mkdir -p $(LAYOUT_BUILD)/sdu_top
+$(flow_sdc) -e '/chain inputs reach only/d' $(sdu_top_SDC) > $(TOP_FLOW_SDC)
+cat $(LAYOUT)/top/scan_flow.sdc >> $(TOP_FLOW_SDC)
+endef
 
-$(TOP_FLOW_SDC): $(call content,$(sdu_top_SDC) $(LAYOUT)/top/scan_flow.sdc)
-	mkdir -p $(@D)
-	sed -e '/scan controls low/d' -e '/set_case_analysis .*scan_/d' -e '/chain inputs reach only/d' $(sdu_top_SDC) > $@
-	cat $(LAYOUT)/top/scan_flow.sdc >> $@
+$(TOP_FLOW_SDC): $$(call commands,top_flow_sdc,$$(top_flow_sdc)) $$(call content,$(sdu_top_SDC) $(LAYOUT)/top/scan_flow.sdc)
+	$(top_flow_sdc)
 
-$(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $(call content,$(LAYOUT)/scripts/post_cts_top.tcl)
-	$(route_top) do-cts
-	$(call export_stage,sdu_top,4_cts,cts)
+$(LAYOUT_BUILD)/sdu_top/cts.def: $(LAYOUT_BUILD)/sdu_top/placed.def $(TOP_FLOW_SDC) $$(call stage,cts,sdu_top) \
+		$$(call content,$(call scripts,post_cts_top.tcl)) | $(LAYOUT_BUILD)/sdu_top/placed_report.done
+	$(call cts,sdu_top)
 
-# global route with its repair; judge congestion and timing here before routing in detail
-$(LAYOUT_BUILD)/sdu_top/grt.done: $(LAYOUT_BUILD)/sdu_top/cts.def
-	$(route_top) do-grt
-	touch $@
+$(LAYOUT_BUILD)/sdu_top/grt.done: $(LAYOUT_BUILD)/sdu_top/cts.def $$(call stage,grt,sdu_top)
+	$(call grt,sdu_top)
 
-$(LAYOUT_BUILD)/sdu_top/routed.def: $(LAYOUT_BUILD)/sdu_top/grt.done
-	$(route_top) do-route
-	$(route_top) do-finish
-	$(route_top) do-gds
-	$(call export_stage,sdu_top,6_final,routed)
+$(LAYOUT_BUILD)/sdu_top/routed.def: $(LAYOUT_BUILD)/sdu_top/grt.done $$(call stage,route,sdu_top)
+	$(call route,sdu_top)
 
 .PHONY: cts-top grt-top route-top image-top-routed
 cts-top: $(LAYOUT_BUILD)/sdu_top/cts.def
@@ -263,7 +313,6 @@ image-top-routed: $(LAYOUT_BUILD)/sdu_top/routed.def
 # the top's own views, for the chip above it
 view_results_sdu_top = $(TOP_RESULTS)
 view_flow_sdu_top = $(call orfs,sdu_top)
-routed_def_sdu_top = $(LAYOUT_BUILD)/sdu_top/routed.def
 
 .PHONY: views-top
 views-top: $(VIEWS)/sdu_top.done
@@ -274,15 +323,20 @@ HANDOFF := $(LAYOUT_ROOT)/build/handoff
 handoff_results_sdu_slice = $(SLICE_RESULTS)
 handoff_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
 handoff_results_sdu_top = $(TOP_RESULTS)
+handoff_constraints = $(LAYOUT_ROOT)/constraints/$(1)_func.sdc $(LAYOUT_ROOT)/constraints/$(1)_shift.sdc
 
-$(HANDOFF)/%.done: $(VIEWS)/%.done
-	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
-	cp $(handoff_results_$*)/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(handoff_results_$*)/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(handoff_results_$*)/6_final.spef $(HANDOFF)/$*/$*.spef
-	cp $(VIEWS)/$*.lef $(VIEWS)/$*_ss.lib $(VIEWS)/$*_tt.lib $(VIEWS)/$*_ff.lib $(HANDOFF)/$*/
-	cp $(LAYOUT_ROOT)/constraints/$*_func.sdc $(LAYOUT_ROOT)/constraints/$*_shift.sdc $(HANDOFF)/$*/
-	touch $@
+define handoff
+rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+cp $(handoff_results_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(handoff_results_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+cp $(handoff_results_$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+cp $(VIEWS)/$(1).lef $(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib $(HANDOFF)/$(1)/
+cp $(call handoff_constraints,$(1)) $(HANDOFF)/$(1)/
+touch $(HANDOFF)/$(1).done
+endef
+
+$(HANDOFF)/%.done: $(VIEWS)/%.done $$(call commands,handoff.$$*,$$(call handoff,$$*)) $$(call content,$$(call handoff_constraints,$$*))
+	$(call handoff,$*)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done
