@@ -2,6 +2,10 @@ LEVELS := sdu_slice sdu_tracker sdu_top
 export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
+# A target whose recipe fails is removed, so that a stage that fails after writing it, as
+# synthesis can at its summary lines, is not taken as done.
+.DELETE_ON_ERROR:
+
 # checks that sign-off runs on the sources at every landing
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
