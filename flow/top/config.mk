@@ -51,6 +51,8 @@ export SCAN_CHAINS = scan_in[0] scan_out[0] clk scan_in[1] scan_out[1] pclk
 # gives its mean register arrival as its clock tree path, so the tree builder balances the
 # partitions' port registers against the top's own. The chains are stitched again by leaf
 # group once the tree stands, then repair follows on the port budgets.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_gates_top.tcl
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_SL
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 20 \
