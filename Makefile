@@ -37,6 +37,7 @@ equiv: $(foreach level,$(LEVELS),build/synth/$(level)/equiv.pass)
 
 # sign-off on the sources, each level in its own folder beside whole runs
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 function: $(foreach level,$(LEVELS),function-$(level))
 
@@ -69,7 +70,7 @@ signoff:
 	$(MAKE) synth equiv
 	$(MAKE) route-slice route-tracker views route-top views-top handoff
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; done; \
 	exit $$status
 

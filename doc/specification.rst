@@ -45,7 +45,7 @@ document describes how the unit keeps them.
    * - top
      - ``sdu_top``
      - one
-     - 11,000 of its own
+     - 7,100 of its own
      - 7,081 of its own
      - 0
    * - tracker
@@ -64,6 +64,14 @@ document describes how the unit keeps them.
 The synthesis counts are standard cells. The synthesis summary also counts the
 five SRAMs of a slice and the five partition instances of the top, and lists
 22,473 and 7,086.
+
+The plan first put the top at about 11,000 cells of its own, from an area
+estimate of about 1,700 um2 at the average cell size of control logic. The top
+is mostly registers with little logic between them: 3,000 of its 7,081 cells are
+scan flops, 1,872 of them in the 16-entry commit buffer. Its cell area came
+within 11% of the estimate (1,522 um2), while its cell count came out a third
+lower. The planned size of the top is therefore 7,100 cells, the synthesized
+count. No logic was added or removed to meet either figure.
 
 The store-queue size ``SQ_ENTRIES`` in the package ``sdu_pkg`` is 33. It moves
 the slice's size more than any other parameter, and 33 is the value from 32 to
