@@ -327,28 +327,67 @@ view_flow_sdu_top = $(call orfs,sdu_top)
 views-top: $(VIEWS)/sdu_top.done
 
 # Hand-off views of every level in build/handoff: GDS, abstract, timing views at SS, TT and
-# FF, netlist, parasitics from the layout's extraction, and the constraints of both modes.
+# FF, netlist, the parasitics that sign-off extracts at each corner, and the constraints of
+# both modes written out on the routed layout, which for a partition are its budgets. The
+# parasitics come from whole sign-off runs (HANDOFF_SIGNOFF=whole, as make signoff has them)
+# or from sign-off's extraction alone.
 HANDOFF := $(LAYOUT_ROOT)/build/handoff
+HANDOFF_SIGNOFF ?= extract
+HANDOFF_CORES ?= 4
+handoff_signoff = $(LAYOUT_ROOT)/build/signoff/$(1)$(if $(filter extract,$(HANDOFF_SIGNOFF)),.extract)
 handoff_results_sdu_slice = $(SLICE_RESULTS)
 handoff_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
 handoff_results_sdu_top = $(TOP_RESULTS)
+handoff_flow_sdu_slice = $(call orfs,sdu_slice)
+handoff_flow_sdu_tracker = $(orfs_tracker)
+handoff_flow_sdu_top = $(call orfs,sdu_top)
 handoff_constraints = $(LAYOUT_ROOT)/constraints/$(1)_func.sdc $(LAYOUT_ROOT)/constraints/$(1)_shift.sdc
 
 define handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp $(handoff_results_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 cp $(handoff_results_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
-cp $(handoff_results_$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+for corner in SS TT FF; do cp $(call handoff_signoff,$(1))/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
 cp $(VIEWS)/$(1).lef $(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib $(HANDOFF)/$(1)/
-cp $(call handoff_constraints,$(1)) $(HANDOFF)/$(1)/
+for mode in func shift; do \
+  $(handoff_flow_$(1)) run RUN_SCRIPT=$(LAYOUT)/scripts/write_constraints.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+    CONSTRAINTS_IN=$(LAYOUT_ROOT)/constraints/$(1)_$$mode.sdc CONSTRAINTS_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+done
 touch $(HANDOFF)/$(1).done
 endef
 
-$(HANDOFF)/%.done: $(VIEWS)/%.done $$(call commands,handoff.$$*,$$(call handoff,$$*)) $$(call content,$$(call handoff_constraints,$$*))
+$(HANDOFF)/%.done: $(VIEWS)/%.done $$(call handoff_signoff,$$*)/parasitics/SS.spef \
+		$$(call commands,handoff.$$*,$$(call handoff,$$*)) \
+		$$(call content,$$(call handoff_constraints,$$*) $(call scripts,write_constraints.tcl))
 	$(call handoff,$*)
 
-.PHONY: handoff
-handoff: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done
+# sign-off's extraction alone, for a hand-off without whole sign-off runs
+$(LAYOUT_ROOT)/build/signoff/%.extract/parasitics/SS.spef: $$(route_dir_$$*)/routed.def $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
+	cd $(LAYOUT_ROOT) && signoff run signoff/$*.toml --only parasitics --out build/signoff/$*.extract -j $(HANDOFF_CORES)
+	test -f $@
+
+# Flat timing of both modes at SS and FF with the partition port table, on the same
+# parasitics, and the top's pin orders for its neighbours.
+handoff_flat = FLAT_TOP_NETLIST=$(call handoff_signoff,sdu_top)/layout/final.v \
+	FLAT_TOP_SPEF_DIR=$(call handoff_signoff,sdu_top)/parasitics \
+	FLAT_SLICE_NETLIST=$(call handoff_signoff,sdu_slice)/layout/final.v \
+	FLAT_SLICE_SPEF_DIR=$(call handoff_signoff,sdu_slice)/parasitics \
+	FLAT_TRACKER_NETLIST=$(call handoff_signoff,sdu_tracker)/layout/final.v \
+	FLAT_TRACKER_SPEF_DIR=$(call handoff_signoff,sdu_tracker)/parasitics
+
+.PHONY: handoff handoff-flat handoff-pins
+handoff-flat: $(foreach level,sdu_slice sdu_tracker sdu_top,$(call handoff_signoff,$(level))/parasitics/SS.spef)
+	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory flat-timing $(handoff_flat) FLAT_DIR=build/handoff/flat
+	cd $(LAYOUT_ROOT) && python3 flow/port_table.py --dir build/handoff/flat --out build/handoff/flat/ports.rst \
+		--config sdu_slice=signoff/sdu_slice.toml sdu_tracker=signoff/sdu_tracker.toml \
+		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
+
+handoff-pins: $(HANDOFF)/sdu_top.done
+	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout/sdu_top/routed.def \
+		PIN_ORDER_DIR=build/handoff/sdu_top/pins
+
+handoff: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done handoff-flat handoff-pins
+	cp $(LAYOUT_ROOT)/doc/budgets.rst $(HANDOFF)/budgets.rst
 
 # clock arrivals of the top's registers and its hold buffers by path class, on a stage's
 # database, for the run records
