@@ -10,6 +10,7 @@ buffers and writes the lines into the four L1D banks, ordered by fence epochs.
 
    specification
    interface
+   integration
    budgets
    targets
    flat_timing

@@ -1,0 +1,1010 @@
+Integration notes
+=================
+
+Balsam-SDU is delivered as one hard block, ``sdu_top``, of which the chip
+places 96 copies, one beside each core. Each copy connects to the core's commit
+stage on its west edge, to the core's four L1D banks on its east edge, to the
+core's L2 mesh stop on its north edge, and to the APB configuration bus and the
+scan network on its south edge. The ports and the rules that hold at them are
+given in the interface specification. These notes give what the chip needs to
+place, connect, clock, reset, test and power the block.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 176.64 x 353.28 um, twice as tall as it is wide,
+with its origin at the lower left corner. The outline was fixed at RTL freeze
+and last written for placed-08. The abstract declares no symmetry, so the block
+is placed in R0 (orientation N) only. Every copy therefore has its commit port
+to the west, its bank ports to the east and its L2 port to the north.
+
+The block's cell rows cover the core area from (1.08, 1.08) to (176.094,
+352.62) um. Its pins lie on the M4 and M5 tracks counted from the origin
+(offset 0.012 um, pitch 0.048 um). Placed with its origin on the 0.192 um grid,
+the block keeps its M4 to M7 tracks on those of the chip, as the partitions do
+inside it.
+
+Five partitions are placed inside the block from north to south, all in R0.
+The top's own logic lies in a strip of 12.096 um along the west edge, in a band
+of 10.368 um along the south edge and in the four channels of 10.848 um between
+the partitions.
+
+.. list-table:: Partitions in the routed top (top-20)
+   :header-rows: 1
+
+   * - instance
+     - module
+     - origin (um)
+     - size (um)
+   * - ``u_tracker``
+     - ``sdu_tracker``
+     - 12.096, 312.96
+     - 161.838 x 37.8
+   * - ``u_slice0``
+     - ``sdu_slice``
+     - 12.096, 237.312
+     - 161.838 x 64.8
+   * - ``u_slice1``
+     - ``sdu_slice``
+     - 12.096, 161.664
+     - 161.838 x 64.8
+   * - ``u_slice2``
+     - ``sdu_slice``
+     - 12.096, 86.016
+     - 161.838 x 64.8
+   * - ``u_slice3``
+     - ``sdu_slice``
+     - 12.096, 10.368
+     - 161.838 x 64.8
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - layers
+     - use
+   * - M1 to M6
+     - routing inside the partitions, with M6 shared with the top in bands
+   * - M1 to M7
+     - the top's signal routing, with its north-south buses on M7 over the
+       slices and its east-west crossings in the M6 bands
+   * - M4, M5
+     - signal pins, M4 on the west and east edges, M5 on the north and south
+       edges
+   * - M7
+     - supply straps that join the top's grid to the partitions' M6 supply pins
+   * - M8, M9
+     - the top's supply mesh, with the supply pins on M9
+
+Nothing of the block's signal routing lies above M7, and nothing of its supply
+above M9. Sign-off holds both ceilings as limits.
+
+Pins
+----
+
+The block has 1,840 signal pins. Every pin is a rectangle of 0.024 um along the
+edge and 0.084 um deep, with its outer side on the die edge. The tables below
+give each bus with the centres of its first and last pin along the edge. They
+were taken from the routed top of top-20 with ``flow/pin_order.py``, which also
+checks every pin against the port list and the planned order.
+
+.. list-table:: Edges of the routed top (top-20)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - order
+     - pitch (um)
+   * - west
+     - 246
+     - M4
+     - north to south
+     - 0.192
+   * - east
+     - 1,324
+     - M4
+     - north to south
+     - 0.144
+   * - north
+     - 171
+     - M5
+     - west to east
+     - 0.288 to 0.864, above the tracker's own pins
+   * - south
+     - 99
+     - M5
+     - west to east
+     - 0.576
+
+West edge
+~~~~~~~~~
+
+The commit port is centred on the edge. Its bits rise from north to south.
+``clk`` and ``rst_n`` lie between bits 5 and 6 of ``cmt_data``, at the middle
+of the edge. Positions are y coordinates in um.
+
+.. list-table:: West edge, commit stage (top-20)
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - direction
+     - layer
+     - first and last pin (y)
+     - order of bits
+   * - ``cmt_core_ready``
+     - 1
+     - in
+     - M4
+     - 200.172
+     -
+   * - ``cmt_sdu_ready``
+     - 1
+     - out
+     - M4
+     - 199.980
+     -
+   * - ``cmt_credit``
+     - 2
+     - out
+     - M4
+     - 199.788 to 199.596
+     - 0 to 1, southward
+   * - ``cmt_valid``
+     - 2
+     - in
+     - M4
+     - 199.404 to 199.212
+     - 0 to 1, southward
+   * - ``cmt_fence``
+     - 2
+     - in
+     - M4
+     - 199.020 to 198.828
+     - 0 to 1, southward
+   * - ``cmt_mask``
+     - 16
+     - in
+     - M4
+     - 198.636 to 195.756
+     - 0 to 15, southward
+   * - ``cmt_addr``
+     - 92
+     - in
+     - M4
+     - 195.564 to 178.092
+     - 0 to 91, southward
+   * - ``cmt_data``
+     - 128
+     - in
+     - M4
+     - 177.900 to 153.132
+     - 0 to 127, southward, with ``clk`` and ``rst_n`` between bits 5 and 6
+   * - ``clk``
+     - 1
+     - in
+     - M4
+     - 176.748
+     -
+   * - ``rst_n``
+     - 1
+     - in
+     - M4
+     - 176.556
+     -
+
+East edge
+~~~~~~~~~
+
+Each bank's pins lie level with the bank pins of its slice, bank 0 northmost.
+Every bank has the same order, and bank *k* lies 75.648 um south of bank
+*k* - 1. The data, byte enables and parity follow the words of the slice's
+line-buffer SRAMs. In each bank they run as four groups, for words 3, 1, 2 and
+0 from north to south. Each group holds the 64 data bits of its word, then its
+8 byte enables and then its 8 parity bits, each with its bits rising southward.
+Positions are y coordinates in um.
+
+.. list-table:: East edge, L1D banks (top-20)
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - direction
+     - layer
+     - bank 0
+     - bank 1
+     - bank 2
+     - bank 3
+   * - ``bankk_ready``
+     - 1
+     - in
+     - M4
+     - 293.484
+     - 217.836
+     - 142.188
+     - 66.540
+   * - ``bankk_valid``
+     - 1
+     - out
+     - M4
+     - 293.340
+     - 217.692
+     - 142.044
+     - 66.396
+   * - ``bankk_half``
+     - 1
+     - out
+     - M4
+     - 293.196
+     - 217.548
+     - 141.900
+     - 66.252
+   * - ``bankk_way``
+     - 2
+     - out
+     - M4
+     - 293.052 to 292.908
+     - 217.404 to 217.260
+     - 141.756 to 141.612
+     - 66.108 to 65.964
+   * - ``bankk_set``
+     - 6
+     - out
+     - M4
+     - 292.764 to 292.044
+     - 217.116 to 216.396
+     - 141.468 to 140.748
+     - 65.820 to 65.100
+   * - ``bankk_data``
+     - 256
+     - out
+     - M4
+     - 291.900 to 248.268
+     - 216.252 to 172.620
+     - 140.604 to 96.972
+     - 64.956 to 21.324
+   * - ``bankk_be``
+     - 32
+     - out
+     - M4
+     - 282.684 to 247.116
+     - 207.036 to 171.468
+     - 131.388 to 95.820
+     - 55.740 to 20.172
+   * - ``bankk_par``
+     - 32
+     - out
+     - M4
+     - 281.532 to 245.964
+     - 205.884 to 170.316
+     - 130.236 to 94.668
+     - 54.588 to 19.020
+
+``way`` and ``set`` rise southward from bit 0. The groups of bank 0 are:
+
+.. list-table:: Data, byte enable and parity groups of bank 0 (top-20)
+   :header-rows: 1
+
+   * - word
+     - ``bank0_data``
+     - ``bank0_be``
+     - ``bank0_par``
+   * - 3
+     - bits 192 to 255, 291.900 to 282.828
+     - bits 24 to 31, 282.684 to 281.676
+     - bits 24 to 31, 281.532 to 280.524
+   * - 1
+     - bits 64 to 127, 280.380 to 271.308
+     - bits 8 to 15, 271.164 to 270.156
+     - bits 8 to 15, 270.012 to 269.004
+   * - 2
+     - bits 128 to 191, 268.860 to 259.788
+     - bits 16 to 23, 259.644 to 258.636
+     - bits 16 to 23, 258.492 to 257.484
+   * - 0
+     - bits 0 to 63, 257.340 to 248.268
+     - bits 0 to 7, 248.124 to 247.116
+     - bits 0 to 7, 246.972 to 245.964
+
+North edge
+~~~~~~~~~~
+
+Each ``l2_`` pin lies straight above the same pin of the tracker, so the pitch
+varies along the edge. Every bus has its bits rising from west to east.
+Positions are x coordinates in um.
+
+.. list-table:: North edge, L2 mesh stop (top-20)
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - direction
+     - layer
+     - first and last pin (x)
+   * - ``l2_agent_ready``
+     - 1
+     - in
+     - M5
+     - 44.076
+   * - ``l2_sdu_ready``
+     - 1
+     - out
+     - M5
+     - 44.652
+   * - ``l2_req_credit``
+     - 2
+     - in
+     - M5
+     - 45.228 to 45.900
+   * - ``l2_req_valid``
+     - 2
+     - out
+     - M5
+     - 46.380 to 46.956
+   * - ``l2_req_id``
+     - 18
+     - out
+     - M5
+     - 47.532 to 57.324
+   * - ``l2_req_line``
+     - 80
+     - out
+     - M5
+     - 57.900 to 103.404
+   * - ``l2_ack_valid``
+     - 2
+     - in
+     - M5
+     - 103.980 to 104.556
+   * - ``l2_ack_id``
+     - 18
+     - in
+     - M5
+     - 105.276 to 114.924
+   * - ``l2_ack_way``
+     - 4
+     - in
+     - M5
+     - 115.500 to 117.228
+   * - ``l2_prb_valid``
+     - 1
+     - in
+     - M5
+     - 117.804
+   * - ``l2_prb_line``
+     - 40
+     - in
+     - M5
+     - 118.380 to 140.844
+   * - ``l2_prb_credit``
+     - 1
+     - out
+     - M5
+     - 141.420
+   * - ``l2_prs_valid``
+     - 1
+     - out
+     - M5
+     - 141.996
+
+South edge
+~~~~~~~~~~
+
+The south pins are centred on the edge at a pitch of 0.576 um, with the bits
+of every bus rising from west to east. Positions are x coordinates in um.
+
+.. list-table:: South edge, APB and scan (top-20)
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - direction
+     - layer
+     - first and last pin (x)
+   * - ``pclk``
+     - 1
+     - in
+     - M5
+     - 60.108
+   * - ``presetn``
+     - 1
+     - in
+     - M5
+     - 60.684
+   * - ``apb_psel``
+     - 1
+     - in
+     - M5
+     - 61.260
+   * - ``apb_penable``
+     - 1
+     - in
+     - M5
+     - 61.836
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - M5
+     - 62.412
+   * - ``apb_paddr``
+     - 12
+     - in
+     - M5
+     - 62.988 to 69.324
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - M5
+     - 69.900 to 87.756
+   * - ``apb_prdata``
+     - 32
+     - out
+     - M5
+     - 88.332 to 106.188
+   * - ``apb_pready``
+     - 1
+     - out
+     - M5
+     - 106.764
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - M5
+     - 107.340
+   * - ``scan_en``
+     - 1
+     - in
+     - M5
+     - 107.916
+   * - ``scan_mode``
+     - 1
+     - in
+     - M5
+     - 108.492
+   * - ``scan_in``
+     - 7
+     - in
+     - M5
+     - 109.068 to 112.524
+   * - ``scan_out``
+     - 7
+     - out
+     - M5
+     - 113.100 to 116.556
+
+Pin files
+~~~~~~~~~
+
+``make handoff`` writes the full pin lists of the routed top to
+``build/handoff/sdu_top/pins/``, after the same check. Each edge has one file
+(``west.csv``, ``east.csv``, ``north.csv``, ``south.csv``) with one row per
+pin, in the order given above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``bus``
+     - port name without the bit index
+   * - ``bit``
+     - bit index, empty for a one-bit port
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - metal layer of the pin
+   * - ``x``, ``y``
+     - centre of the pin in um, from the block's origin
+   * - ``width``
+     - size of the pin along the edge, in um
+   * - ``depth``
+     - size of the pin into the die, in um
+
+``edges.csv`` lists, for each edge, the design, the file, the number of pins,
+the two ends of the edge in the order of the rows (``from_x``, ``from_y``,
+``to_x``, ``to_y``) and the die's width and height.
+
+Clocks
+------
+
+``clk`` (800 MHz) enters on M4 at the middle of the west edge, and ``pclk``
+(100 MHz, asynchronous to ``clk``) on M5 on the south edge. The top's clock tree
+carries ``clk`` to its own 2,904 registers and to the clock pin of each
+partition, where the partition's own tree continues. It delays each partition's
+clock pin so that the partition's registers line up with the top's, and the
+chip sees one insertion delay for the whole block. ``pclk`` reaches only the 96
+registers of the APB block in the south band.
+
+Every port budget counts from the mean clock arrival at the top's registers,
+not from the clock pin. The chip's clock tree must therefore deliver the edge
+at ``clk`` earlier than at the neighbours' registers by that mean arrival for
+the budgets to hold as stated. The timing views of the hand-off give each
+clock's mean register arrival as its clock tree path, so a clock tree builder
+that reads them balances the pin by it.
+
+.. list-table:: ``clk`` arrival in the routed top (top-20), ps
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - mean arrival at the top's 2,904 ``clk`` registers
+     - 267.0
+     - 170.6
+   * - earliest and latest of those registers
+     - 253.8 and 283.1
+     - 158.2 and 188.2
+   * - spread
+     - 29.3
+     - 30.0
+   * - arrival at the clock pins of the four slices
+     - 59.8 to 64.2
+     - 38.8 to 43.0
+   * - arrival at the tracker's clock pin
+     - 88.7
+     - 61.1
+
+top-20 is the routed top built on the partitions of slice-12 and tracker-08,
+whose own trees add the following mean arrival at their registers, counted
+from their clock pins.
+
+.. list-table:: Partition insertion, ps
+   :header-rows: 1
+
+   * - partition
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``sdu_slice``
+     - 197.6
+     - 149.5
+     - 123.6
+     - sign-off of slice-12
+   * - ``sdu_tracker``
+     - 179.2
+     - 134.2
+     - 109.7
+     - sign-off of tracker-08
+
+Sign-off holds the port registers of each level within 62.5 ps (5% of the
+period) of that level's mean arrival. The SDC marks the mean by the register
+whose arrival is nearest to it, given as ``-reference_pin`` of every port delay
+(see Port budgets).
+
+Port budgets
+------------
+
+The interface specification gives each group of ports an external delay, the
+part of the cycle that the neighbour and the wire up to the pin may take. The
+block meets its share at SS (0.63 V, 100 C) for setup and at FF for hold, both
+with 5% on-chip variation (derate 0.95 early and 1.05 late, 0.90 and 1.10 on
+the SRAMs). Sign-off checks both at SS, TT and FF. The clock uncertainty is
+40 ps for setup and 8 ps for hold, and both are locked in the sign-off limits.
+
+.. list-table:: Functional mode, ps
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - external delay, max
+     - external delay, min
+     - time inside the block
+   * - ``cmt_*``, inputs and outputs
+     - west
+     - ``clk``
+     - 450
+     - 0
+     - 760
+   * - ``bankk_*``, inputs and outputs
+     - east
+     - ``clk``
+     - 500
+     - 0
+     - 710
+   * - ``l2_*``, inputs and outputs
+     - north
+     - ``clk``
+     - 650
+     - 0
+     - 560
+   * - ``apb_*``, inputs and outputs
+     - south
+     - ``pclk``
+     - 5,000
+     - 0
+     - 4,960
+   * - ``scan_out``, held low by ``scan_en``
+     - south
+     - ``clk``
+     - 5,000
+     - 0
+     -
+   * - ``rst_n``
+     - west
+     - none
+     -
+     -
+     - at most 1,250 from the pin, no hold check
+   * - ``presetn``
+     - south
+     - none
+     -
+     -
+     - at most 10,000 from the pin, no hold check
+
+The time inside is the period less the external delay and the setup
+uncertainty. ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0 by case
+analysis in this mode and are not timed. In shift mode both clocks run at
+10 ns and every port has 5,000 ps outside the block, against ``pclk`` for the
+APB ports and chain 1 and against ``clk`` for all others.
+
+The budgets hold for inputs driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded
+with 5 fF. The flow puts a buffer at every port, so an input pin drives one
+buffer and an output pin is driven by one.
+
+The written SDC
+~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` find the register nearest the mean arrival
+with a procedure of the sign-off command when they are read. The hand-off's
+copies, ``sdu_top_func.sdc`` and ``sdu_top_shift.sdc``, are written out on the
+routed layout with that register named, so that any timer reads them without
+the procedure. Each port bit has its own line, with times in ps, for example
+(``REGISTER`` stands for the register's instance name):
+
+.. code-block:: text
+
+   set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {REGISTER/CLK}] [get_ports {cmt_valid[0]}]
+   set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {REGISTER/CLK}] [get_ports {cmt_valid[0]}]
+
+Hold budgets
+~~~~~~~~~~~~
+
+Every minimum external delay is 0. An input may therefore change at the mean
+clock arrival of the block's registers and no earlier, and the block keeps its
+own paths from the pin long enough to meet hold from that time. An output keeps
+its old value until at least 8 ps (the hold uncertainty) after the mean
+arrival at FF. The neighbour's hold time, and any offset between its clock and
+the block's mean, are left to the neighbour and the chip's clock tree.
+
+The margins at the pins are small. The last whole sign-off of the top (top-17)
+met hold at FF by 6.7 ps, within the flow's 8 ps margin, and flat timing of
+the assembled block (flat-01, on slice-11, tracker-07 and top-17) found 1.8 ps
+on the commit inputs (``cmt_addr[29]``), where the mean also counts the
+partitions' registers.
+
+Resets and power-on
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pins. Each is synchronized in its own
+domain by two stages, so both edges of a reset follow the pin by two cycles of
+that domain's clock, and the clock must run during a reset. The top and every
+partition leave reset in the same cycle, five ``clk`` edges after ``rst_n``
+rises. The ports may still carry transfers for up to eight ``clk`` cycles after
+``rst_n`` falls.
+
+The interface specification (section Resets) requires:
+
+* At power-on, both resets are asserted together.
+* ``rst_n`` stays low until ``presetn`` has been low for four ``pclk`` cycles
+  with ``pclk`` running. The ``clk`` domain takes its limits from the ``pclk``
+  domain, whose registers hold random values until the APB reset has reached
+  them, so a core that leaves reset earlier can take a false limit transfer.
+* ``rst_n`` stays low for at least eight ``clk`` cycles, and ``presetn`` for at
+  least four ``pclk`` cycles, with both clocks running.
+* While ``rst_n`` is low, this core's agent in the mesh stop is in reset too,
+  and nothing crosses the L2 port (section L2 port, rule 4). The chip must
+  therefore reset the agent with ``rst_n``.
+
+After ``rst_n`` rises, ``cmt_sdu_ready`` rises once the block is out of reset,
+its limits have arrived from the ``pclk`` domain and ``cmt_core_ready`` has
+been seen high, and ``l2_sdu_ready`` rises once the block is out of reset. A
+written limit takes effect in the ``clk`` domain within 40 ``pclk`` cycles, and
+the first APB access after ``presetn`` rises may take wait states. Either reset
+can also be asserted alone, with the behaviour given in the interface
+specification, section Resets.
+
+In ``scan_mode`` both pin resets bypass their synchronizers. In functional mode
+neither reset pin has an input delay. Each path from the pin is bounded to one
+period of its clock, so the chip may drive them from any source that meets the
+rules above.
+
+Flow control at the ports
+-------------------------
+
+Every ready signal is a registered level, and every credit is a one-cycle bit
+that returns one credit. The interface specification gives the full rules in
+its sections Commit port, L1D bank ports and L2 port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - port
+     - flow control
+     - start after reset
+     - rule
+   * - commit slots
+     - 16 slot credits, returned on ``cmt_credit``, at most two per cycle
+     - The core holds no credit. After raising ``cmt_sdu_ready`` the block
+       returns 16 credits, two per cycle.
+     - Each valid slot costs one credit. A slot without a credit is dropped
+       and sets ``ERROR.commit_overflow``.
+   * - ``cmt_core_ready``, ``cmt_sdu_ready``
+     - ready levels
+     - ``cmt_sdu_ready`` is low in reset.
+     - The block raises ``cmt_sdu_ready`` only after it has seen
+       ``cmt_core_ready`` high.
+   * - bank beats
+     - ``bankk_ready`` from the bank
+     - No beat is sent during a reset.
+     - The bank lowers ``ready`` while it still has room for two beats. The
+       block sends at most two beats after the cycle in which ``ready`` is
+       first seen low at the pin, and none after that until it is high again.
+       A beat with ``valid`` high is always accepted.
+   * - L2 requests, per lane
+     - credits on ``l2_req_credit``
+     - Each lane holds no credit. The agent returns its initial credits only
+       after it has seen ``l2_sdu_ready`` high.
+     - The block sends requests only after it has seen ``l2_agent_ready`` high.
+       A lane holds at most 15 credits, and a credit beyond 15 is dropped and
+       sets ``ERROR.credit_overflow``.
+   * - L2 acknowledgments
+     - none
+     -
+     - Two acknowledgments are accepted in every cycle.
+   * - L2 probes
+     - one probe credit, on ``l2_prb_credit``
+     - The credit is returned once after ``l2_agent_ready`` is seen high.
+     - The credit is returned again in the cycle in which the probe is
+       answered. A probe without a credit is dropped and sets
+       ``ERROR.probe_overflow``.
+
+The 16 commit credits cover a round trip of six cycles at two slots per cycle
+with four slots to spare, provided that the core registers its credit input and
+its slot outputs (specification, section Credits). The L2 must also keep the
+four rules of the interface specification, section L2 port.
+
+Scan
+----
+
+The block has seven chains. Chains 0 and 1 hold the top's own registers and the
+other five each hold one partition. Each partition's chain is its own, built in
+the partition and connected through the top.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - chain
+     - pins
+     - clock
+     - registers
+     - length
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - the top's ``clk`` registers
+     - 2,904
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``pclk``
+     - the top's ``pclk`` registers
+     - 96
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - ``u_tracker``
+     - 3,997
+   * - 3 to 6
+     - ``scan_in[3]`` to ``scan_in[6]``, ``scan_out[3]`` to ``scan_out[6]``
+     - ``clk``
+     - ``u_slice0`` to ``u_slice3``
+     - 7,143 each
+
+The scan flop has only an inverted output, so a chain of odd length (chains 2
+to 6) delivers its pattern inverted at ``scan_out``. ``make scan`` shifted every
+chain through the routed netlists of slice-11, tracker-07 and top-17 at its
+full length.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.25 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+
+``scan_mode`` opens the clock gates and gives the pins control of the resets
+and synchronizers. In ``func`` the scan outputs are held low by ``scan_en``.
+
+Power
+-----
+
+The block has one supply net and one ground net, ``VDD`` and ``VSS``. Each has
+eight pin shapes on M9, 1.6 um wide, running from y = 1.071 to 352.629 um at a
+pitch of 21.6 um. Under them the top's grid runs M8 stripes of the same width
+and pitch, M7 straps of 0.544 um at 10.8 um, and M5 and M6 straps and M1 and M2
+rails for its own cells. The M7 straps join the partitions' M6 supply pins.
+
+.. list-table:: Supply pins of the routed top (top-20)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shapes
+     - centres (x, um)
+   * - ``VSS``
+     - M9
+     - 8
+     - 5.08 + 21.6 *n*, *n* = 0 to 7
+   * - ``VDD``
+     - M9
+     - 8
+     - 8.28 + 21.6 *n*, *n* = 0 to 7
+
+The specification limits static IR drop to 3% per rail and shares it between
+the levels, 2% for the top's grid and 1% inside each partition (12.6 mV and
+6.3 mV at 0.63 V). The top's limit in its sign-off limits is 2%. Each analysis
+takes the supply as ideal at its level's pins, the top's at the eight M9 shapes
+of each net. The specification therefore leaves no share of the 3% to the
+chip's grid up to those pins.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - top
+     - 2%
+     - 1.77% (12.4 mV, at ``u_slice2``)
+     - top-17
+   * - slice
+     - 1%
+     - 0.65%
+     - slice-11
+   * - tracker
+     - 1%
+     - 0.20%
+     - tracker-07
+
+The top's figure is from top-17 and will be replaced by that of the current
+routed top (top-20). Added at their worst points, the drops of top-17 and
+slice-11 come to 2.42%, so a drop of up to 0.58% in the chip's grid up to the
+M9 pins still keeps every cell within 3%. Sign-off of top-17 estimates the
+block's power at 142.5 mW with the activity of the sustained workload.
+
+Blockages and shared routing
+----------------------------
+
+The abstract of the block is written from its routed layout. Its metal on each
+layer from M1 to M9 stands as obstruction, with shapes that lie close together
+merged, and the pins as pin shapes. It declares no halo. Tracks between the
+block's M8 and M9 supply pairs are open in the abstract, but sign-off judged the
+block with nothing of the chip routed over it.
+
+Inside the block, the partitions are placed with a halo of 0.54 um to the east
+and west and 1.08 um to the north and south. A partition's abstract closes M1 to
+M5 over the whole partition and M6 except in bands left to the top. The bands
+repeat every 6.144 um from 1.408 um above the partition's south edge. Each is
+2.048 um wide at least, and is widened on the 0.064 um M6 pitch until the bands
+cover a third of the partition's height. The top's east-west crossings run on
+M6 in these bands.
+
+.. list-table:: M6 bands of the partitions
+   :header-rows: 1
+
+   * - partition
+     - bands
+     - tracks each
+     - free M6 tracks
+     - run
+   * - slice
+     - 10
+     - 34
+     - 340 of 1,013 (33.6%)
+     - slice-11
+   * - tracker
+     - 6
+     - 33
+     - 198 of 591 (33.5%)
+     - tracker-07
+
+No partition M6 shape lies inside a band, and the nearest lies 0.096 um from
+one (slice-11 and tracker-07). The targets check does not test whether the
+top's own M6 over a partition stays inside the bands.
+
+What the results rest on
+------------------------
+
+The block's results carry these limits:
+
+* The SRAM (``fakeregfile_64x64``) has a typical timing view only. Sign-off
+  derates it by 10% at every corner, and every figure that rests on its timing
+  is an estimate. This covers the paths through the store-data and line-buffer
+  reads, the slices' worst setup paths among them.
+* Sign-off knows the SRAM's power only from its Liberty view and the 1.5 mW
+  per macro of the slice's limits, so the power and the IR drop are estimates.
+  The activity comes from a run without cell delays, and glitch power is left
+  out.
+* The kit has no layout for the SRAM. It has none in the GDS of the slice and
+  the top, and DRC and LVS took it as its LEF pins.
+* The top is timed, routed and checked on the partitions' abstracts and timing
+  views. Its LVS traces the partitions to their pins and not inside, and each
+  partition is checked in its own sign-off. Flat timing across the levels
+  (flat-01) was run on slice-11, tracker-07 and top-17.
+* The DRC deck ran on a sample of windows, 130 of the top's 648 in top-17,
+  which the run draws at random. Markers in the rules that stock blocks also
+  break are not judged.
+* The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins, and no device was extracted.
+* The kit has no antenna rules, so no antenna check was made.
+* The IR drop is static, with each supply ideal at its level's pins.
+* One set of RC rules serves every corner, so the parasitics at SS, TT and FF
+  are the same.
+* Equivalence and the comparison with the RTL hold ``scan_en`` and
+  ``scan_mode`` at 0 and leave ``scan_out`` out. Only ``func`` and ``shift``
+  are constrained, and no capture cycle (``scan_mode`` high, ``scan_en`` low)
+  is timed or simulated.
+* Hold at FF is met by about the flow's 8 ps margin alone at every level
+  (8.6 ps in slice-11, 8.2 ps in tracker-07, 6.7 ps in top-17).
+* The bound of 62.5 ps on the clock offset between levels is the project's
+  own, since the specification gives none.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of every level to ``build/handoff/``. The
+parasitics come from sign-off's extraction of each level, and the constraints
+are written out on the routed layout. The chip needs the files of
+``sdu_top``, and the partitions' files serve a rerun of the top or a check
+inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``LEVEL/LEVEL.gds``
+     - layout of the routed level. The top's holds the partitions' layout,
+       and the SRAMs have none.
+   * - ``LEVEL/LEVEL.lef``
+     - abstract
+   * - ``LEVEL/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views at SS, TT and FF, with each clock's mean register
+       arrival as its clock tree path
+   * - ``LEVEL/LEVEL.v``
+     - netlist of the routed level
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics from sign-off's extraction
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - constraints of each mode, with every port delay given against its
+       reference register. A partition's constraints are its budgets.
+   * - ``sdu_top/pins/``
+     - the top's pins, one file per edge and ``edges.csv`` (see Pin files)
+   * - ``flat/``
+     - flat timing of the assembled block in both modes at SS and FF on the
+       same netlists and parasitics, with ``summary.txt`` and the partition
+       port table ``ports.rst``
+   * - ``budgets.rst``
+     - the partition port budgets
+
+``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. The flat timing
+reports and their checks are described in Flat timing, and the budgets in
+Partition port budgets.
