@@ -24,9 +24,10 @@ straight down from the tracker's south edge to slice 3's north edge, about
 238 um on the outline of placed-08. With ``BUFx4_ASAP7_75t_R`` repeaters about
 80 um apart on M7 (12.5 ohm and 0.147 fF per um), one stage drives about 12 fF
 of wire in some 55 ps at the slow corner and adds about 6 ps of wire delay, so
-the three stages take about 180 ps (estimate, nothing is routed). The budget
-allows 300 ps for the wire, which covers detours, the crowded M6 crossings and
-the 5% derate.
+the three stages take about 180 ps. This estimate, made before routing, set the
+budget, which allows 300 ps for the wire to cover detours, the crowded M6
+crossings and the 5% derate. The routed paths between partitions are timed in
+the section Flat slack.
 
 The remaining 910 ps are split evenly, 455 ps inside each partition. A
 partition output is then given an output delay of the wire and the far
@@ -46,8 +47,9 @@ together, 755 ps, for its wire and logic. These wires can be longer than the
 longest one between partitions: the tracker's ``retired``, ``stall_pending``,
 ``error`` and ``lim_pending`` pins sit on its west edge near the north end of
 the die, and a register of the top placed in the south band lies about 330 um
-away. The top times these paths in its own placement, and top-09 meets every
-top path with 141.1 ps on placed wires and 119.2 ps on global routes.
+away. The top times these paths in its own layout. Before routing, top-09 met
+every top path with 141.1 ps on placed wires and 119.2 ps on global routes, and
+the routed paths are given in the section Flat slack.
 
 Pin-facing ports
 ----------------

@@ -34,10 +34,10 @@ The scan runs have their own variables (``SCAN_TOP_NETLIST``,
 ``SCAN_SLICE_NETLIST``, ``SCAN_TRACKER_NETLIST``), which default to these. The
 kit models its RVT cells only, and its fill, tap and decap cells as empty
 modules. Copies renamed for the LVT and SLVT cells are written to
-``build/scansim/cells``. The clock gates are the kit's ``ICGx1`` model, and the
-SRAM is ``rtl/models/fakeregfile_64x64.sv``. Paths and timing checks of the
-cells are left out. The netlists are taken as they lie, and a run stops if one
-is missing.
+``build/scansim/cells``. The clock gates take the kit's ``ICGx*`` model of
+their size, and the SRAM is ``rtl/models/fakeregfile_64x64.sv``. Paths and
+timing checks of the cells are left out. The netlists are taken as they lie,
+and a run stops if one is missing.
 
 Scan shift
 ----------
@@ -194,7 +194,6 @@ The runs are at zero delay, so they show function and cycle counts only, and
 timing is left to static analysis. A zero-delay netlist can race where clock
 trees differ in depth, but every chain came out at exactly its length and the
 latency cases ended on the same cycles as in the RTL, which a race would have
-moved. The top is the placed netlist until the routed one exists, and the
-latency figure must be taken again on it. Scan was checked in shift only, with
-no capture cycle, and the faulty copies were made of the slice alone. Only the
-bench's latency test was run on the netlists.
+moved. Scan was checked in shift only, with no capture cycle, and the faulty
+copies were made of the slice alone. Only the bench's latency test was run on
+the netlists.

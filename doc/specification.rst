@@ -505,11 +505,11 @@ zero, and the first line buffer of epoch *e+1* in the slice is owned, holds one
 store and has its bank ready, with no other traffic. The figure is the
 difference between the cycle numbers of the two events, seven in the table, and
 ``test=latency`` measures seven on the RTL. The top has no pipeline register on
-the release broadcast. The eighth cycle stays spare for one, should the routed
-top need it. Each further store merged into
-that line buffer before its write adds one cycle, because a slice merges one
-store per cycle and a buffer is written only after its last store is merged.
-A line with eight stores therefore gives its first beat in cycle 14.
+the release broadcast, and the routed layout needs none (see Top-level buses),
+so the eighth cycle is spare. Each further store merged into that line buffer
+before its write adds one cycle, because a slice merges one store per cycle
+and a buffer is written only after its last store is merged. A line with eight
+stores therefore gives its first beat in cycle 14.
 
 .. list-table:: Figures measured by the testbench
    :header-rows: 1
@@ -535,10 +535,11 @@ A line with eight stores therefore gives its first beat in cycle 14.
      - 1,676
 
 The figures are measured over cycles 1,000 to 5,000 of the stream in
-``test=workload`` and ``test=new_line``. All three come from the RTL. The
-netlists have not been simulated yet, so ``test=latency`` on the netlists is
-still open. The sustained workload also provides the switching activity for
-the power analysis.
+``test=workload`` and ``test=new_line``. All three come from the RTL.
+``test=latency`` also measures seven cycles on the routed netlists of slice-11,
+tracker-07 and top-17 simulated together (see Netlist simulation). The
+sustained workload also provides the switching activity for the power
+analysis.
 
 Memories
 --------
@@ -570,20 +571,30 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-``clk`` (800 MHz) enters at the middle of the west edge and runs north and south
-along a trunk in the west strip to each partition's clock pin. The clock pins
-sit on the partitions' west edges, at the same place in each slice. Each
-partition builds its own tree, with its insertion delay at SS documented for the
-top. The top's tree delivers ``clk`` to every partition pin so that partition
-and top registers line up within the top's skew budget. SRAM clock pins join the
-register tree of their partition. Clock gates are ``ICGx*`` cells behind the
-wrapper ``sdu_clock_gate``, with the test enable driven by ``scan_mode``.
+``clk`` (800 MHz) enters at the middle of the west edge. The partitions' clock
+pins sit on their west edges, at the same place in each slice. Each partition
+builds its own tree from its clock pin, and the SRAM clock pins join the
+register tree of their slice. The partition's timing view gives the mean clock
+arrival at its registers as its clock tree path.
 
-The insertion delays below are the mean clock arrival at each level's port
-registers, measured by sign-off on the routed layouts. The top delays each
-partition's clock pin by buffer stages until that partition's mean meets the
-mean of the top's own registers, so that paths between levels see no
-systematic skew.
+The top builds one tree from ``clk`` to its own registers, its clock gates and
+the five partition clock pins. The tree builder balances each partition pin by
+the clock tree path of the partition's view, so it reaches the pin earlier by
+the partition's own insertion and the partition's registers line up with the
+top's. Paths between the levels therefore see no systematic skew, and no
+buffer stages are added at a partition pin after the tree. The skew bound of
+the tree builder is 20 ps at the top and 30 ps in the partitions. The top's
+clock nets are routed on M5 to M7.
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``sdu_clock_gate``, with the
+test enable driven by ``scan_mode``. Each of the top's clock gates drives a
+gated tree across the west strip, and the flow sizes them to ``ICGx4`` before
+the tree is built, because with ``ICGx1`` routing made the gated registers later
+than the tree builder had them. The top's scan chains are stitched again once
+the tree stands (see Modes).
+
+The insertion delays below are the mean clock arrival at each level's
+registers, measured by sign-off on the routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -709,9 +720,13 @@ The scan controls are held at these values by case analysis in each mode. Scan
 chains are built per partition and per clock domain and stitched by location,
 and no chain ends on the first stage of a synchronizer. The top has seven chains
 (interface specification, section Scan and clocks). In ``func`` the scan outputs
-are held low by ``scan_en``. Stitching follows global placement and has not been
-done yet. Until then each scan flop takes its own output as scan input, and the
-RTL ties the chain outputs low.
+are held low by ``scan_en``. The RTL holds plain flops and ties the chain
+outputs of each level's own registers low. The flow turns every flop into its
+scan twin at the floorplan and stitches the chains by location after global
+placement. Once the top's clock tree is built, the top's chains are stitched
+again group by group, a group being the registers under one buffer of the tree.
+The two registers of a link then share their clock path down to that buffer, so
+few links need a hold buffer.
 
 Floorplan
 ---------
@@ -721,10 +736,10 @@ partitions are stacked from north to south: tracker, slice 0, slice 1, slice 2,
 slice 3, all of one width. The channels between them are at most 12 um wide. A
 strip along the west edge holds the top's logic over the full height: the commit
 registers and buffer at the height of the commit pins, steering, the epoch
-manager and the clock trunk. The epoch manager is held in the part of the strip
-beside slice 0 and the tracker, near the tracker's ``retired`` pins. A band
-along the south edge holds the APB block, the reset synchronizers and the scan
-ports.
+manager and the top's clock tree. The epoch manager is held in the part of the
+strip beside slice 0 and the tracker, near the tracker's ``retired`` pins. A
+band along the south edge holds the APB block, the reset synchronizers and the
+scan ports.
 
 The outline is derived from the synthesized netlists (see Area and die) and
 was last written for placed-08. All figures are in um, and origins are lower
@@ -837,9 +852,9 @@ Cells. At most 28% of the cells of each level are SLVT. The synthesis uses
 sized for 52% utilization (slices) and 50% (tracker), which the outline meets
 at 52.0% and 49.6%.
 
-Every level is placed, and none is routed. The latest placements meet the clock
-at SS with 5% OCV and 40 ps of setup uncertainty, with scan flops in place and
-the RTL's clock gates, on ideal clocks:
+Every level is routed and signed off. Before routing, the placements below met
+the clock at SS with 5% OCV and 40 ps of setup uncertainty, with scan flops in
+place and the RTL's clock gates, on ideal clocks:
 
 .. list-table:: Placed timing
    :header-rows: 1
@@ -866,8 +881,8 @@ the RTL's clock gates, on ideal clocks:
      - 119.2
      - 4
 
-Hold at the top misses by 6.6 ps on the commit inputs (-548.2 ps in all in
-top-09), because nothing is repaired before the clock tree.
+Hold at the placed top missed by 6.6 ps on the commit inputs (-548.2 ps in all
+in top-09), because nothing is repaired before the clock tree.
 
 Power
 -----
@@ -1050,7 +1065,7 @@ Top-level buses
 Between the tracker and slice 0 the top carries the slice ports of all four
 slices (4 x 152 wires) and the released mask (8), 616 wires, and between slices
 0 and 1, 464 wires. The west strip has only about 780 vertical tracks on M3, M5
-and M7 together, which its own logic and the clock trunk also need. The buses
+and M7 together, which its own logic and the clock tree also need. The buses
 therefore run on M7 over the slices, where a slice's 161.8 um width offers
 about 2,500 tracks. The worst cut uses about a quarter of them before the power
 stripes. Each slice leaves 340 M6 tracks free for the top's east-west
@@ -1063,8 +1078,9 @@ slice 3's north edge (y = 75.168 um), about 238 um. On M7 (12.5 ohm and
 50 ps, and with a BUFx4 driver the wire takes about 150 ps at SS (estimate).
 This fits the top's 300 ps share of a partition-to-partition path (Port
 budgets). The release broadcast is therefore built without a pipeline register
-and the eighth cycle of the release latency stays spare. Nothing is routed yet,
-so the wire has not been extracted.
+and the eighth cycle of the release latency stays spare. In flat timing of the
+routed levels (flat-01), the least setup slack between two partitions is
+224.1 ps at SS, on the released mask from the tracker to slice 3.
 
 Pending lines
 ~~~~~~~~~~~~~
@@ -1175,7 +1191,7 @@ falls behind only delays its own slice's requests.
 Port budgets
 ~~~~~~~~~~~~
 
-All budgets are taken from the mean clock arrival at the level's clock pin, so
+All budgets are taken from the mean clock arrival at the level's registers, so
 that the insertion delay of the level's tree cancels. The uncertainty is 40 ps
 for setup and 8 ps for hold.
 
@@ -1222,8 +1238,9 @@ partition port has 5.3 ns, the top's 5 ns plus the longest top wire.
 
 Every input has a minimum external delay of zero. At FF an input path must
 therefore outlast the time by which its capturing register's clock arrives
-after the mean, plus the register's hold time and 8 ps. Hold repair after clock
-tree synthesis adds that delay where it is missing.
+after the mean, plus the register's hold time and 8 ps. Hold repair adds that
+delay where it is missing, after the clock tree, at global route and in the
+post-route ECO, each time up to the 8 ps margin and no further.
 
 Known limits
 ------------
