@@ -510,9 +510,11 @@ Clocks
 ``clk`` (800 MHz) enters on M4 at the middle of the west edge, and ``pclk``
 (100 MHz, asynchronous to ``clk``) on M5 on the south edge. The top's clock tree
 carries ``clk`` to its own 2,904 registers and to the clock pin of each
-partition, where the partition's own tree continues. It delays each partition's
-clock pin so that the partition's registers line up with the top's, and the
-chip sees one insertion delay for the whole block. ``pclk`` reaches only the 96
+partition, where the partition's own tree continues. Each partition's timing
+view gives the mean arrival at the partition's registers as its clock tree path,
+so the tree builder reaches each clock pin early by that amount and the
+partition's registers line up with the top's. The chip sees one insertion delay
+for the whole block. ``pclk`` reaches only the 96
 registers of the APB block in the south band.
 
 Every port budget counts from the mean clock arrival at the top's registers,

@@ -16,7 +16,9 @@ setup at the slow corner and hold at the worst corner, both in functional mode. 
 ``global_route_wns_ps`` is the flow's slack after the repair at global route, its
 ``congestion_markers`` the global-route edges left over their adjusted capacity, and
 ``drc`` the router's markers after detailed routing. A clock-tree row (``stage`` cts) gives
-the flow's slacks after the repair that follows the tree.
+the flow's slacks after the repair that follows the tree. The rows of top-18 and top-19
+give the flow's own slacks on its extraction after the post-route ECO, since neither was
+judged by sign-off, and top-20's come from a sign-off run limited to the timing checks.
 
 Each run that changed the layout has a record beside the table, with the paths and figures
 behind the change.

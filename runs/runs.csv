@@ -33,3 +33,8 @@ top-13,sdu_top,synthesis,placed,106.4,0.0,20.5,0.0,47.7,21,0,2073.5,top-10.rst
 top-14,sdu_top,synthesis,placed,196.1,0.0,20.4,0.0,135.0,11,0,2077.3,top-10.rst
 top-16,sdu_top,synthesis,routed,184.9,0.0,4.0,0.0,,,0,2709.9,top-10.rst
 top-17,sdu_top,synthesis,routed,184.5,0.0,6.7,0.0,,,0,2709.3,top-10.rst
+slice-12,sdu_slice,synthesis,routed,48.4,0.0,7.3,0.0,25.2,13,0,4666.4,slice-12.rst
+tracker-08,sdu_tracker,synthesis,routed,69.9,0.0,5.4,0.0,37.7,20,0,3317.0,slice-12.rst
+top-18,sdu_top,synthesis,routed,130.7,0.0,9.8,0.0,,,0,,top-18.rst
+top-19,sdu_top,synthesis,routed,116.5,0.0,8.3,0.0,,,0,,top-18.rst
+top-20,sdu_top,synthesis,routed,158.7,0.0,8.6,0.0,150.7,11,0,,top-18.rst
