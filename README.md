@@ -83,12 +83,17 @@ The test command is
 It runs the sign-off command's source checks (`lock`, `design`, `bench`,
 `coverage` and `mutants`) at each level, synthesis, the flow of `sdu_slice`
 through placement, an equivalence check of the placed slice against its RTL,
-the sign-off command's early checks at every level, and the floorplan check
-(`flow/check_floorplan.py`).
+the sign-off command's early checks at every level, the floorplan check
+(`flow/check_floorplan.py`), the constraint guards of the flow
+(`make guards-selftest`: the slice's flow must stop before global placement on
+a constraint that names nothing and on one that leaves endpoints unconstrained,
+both kept in `tests/cases/constraints`) and the pin order check on bad DEFs
+(`make pin-order-selftest`).
 
-`make signoff` rebuilds every level from the sources to GDS and its hand-off
-views, runs a whole sign-off of the slice, the tracker and the top in turn, and
-then the project's own checks:
+`make signoff` rebuilds every level from the sources to GDS, with the
+post-route ECO of each level, runs a whole sign-off of the slice, the tracker
+and the top in turn, then the project's own checks, and builds the hand-off
+last. Any failure fails the target, and every part still runs.
 
 | target | check |
 |---|---|
@@ -97,11 +102,22 @@ then the project's own checks:
 | `make netlist-latency`, `make netlist-latency-broken` | the release latency case on the routed netlists of all levels together, and a slowed copy that must fail |
 | `make targets`, `make targets-selftest` | SLVT share, utilization, channels, pin sides and layer use on the routed layouts, and bad inputs that must fail |
 | `make flat-timing`, `make flat-selftest` | flat timing across the hierarchy in both modes at SS and FF, the partition port table, clock insertion across levels, and bad inputs that must fail |
+| `make guards-selftest`, `make pin-order-selftest` | the flow's stops on bad constraints, and the pin order check on bad DEFs |
+
+`make handoff` builds `build/handoff`: for each level the GDS, the LEF
+abstract, Liberty at SS, TT and FF, the final netlist, sign-off's parasitics at
+SS, TT and FF, and the constraints of both modes written out on the routed
+layout (for a partition, its budgets); for the top also its pin orders by edge
+(`pins/`, from `flow/pin_order.py`) and, in `flat/`, the flat timing reports of
+both modes at SS and FF with the partition port table; and the budget document.
+The integration notes are in `doc/integration.rst`. Stages are redone when the
+content of an input, a script or a stage's commands changes (`flow/stamps.mk`),
+not when a date does.
 
 Other targets: `make bench` (the testbench runs), `make model` (the protocol
 models), `make synth`, `make route-slice`, `make route-tracker`, `make views`,
-`make route-top`, `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC of every level in `build/handoff`).
+`make route-top`, `make clock-report-top` (the top's register arrivals and hold
+buffers by path class).
 
 The project needs the machine's sign-off command, `signoff`, which judges
 every level from `signoff/NAME.toml`; only its SIGNOFF PASS signs a level off.
