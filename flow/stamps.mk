@@ -1,5 +1,9 @@
 CHECKOUT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-STAMPS := $(CHECKOUT)/build/layout/stamps
+
+# The stamps lie in the layout's build folder, so that a run in another folder, such as the
+# constraint guards' bad cases, leaves the stamps of the main build as they are.
+LAYOUT_BUILD ?= $(CHECKOUT)/build/layout
+STAMPS := $(abspath $(LAYOUT_BUILD))/stamps
 
 # A rule is redone when the content of an input or its own commands change, not on a date, so
 # that a new checkout beside a kept build folder redoes nothing. A stamp stands in for each
