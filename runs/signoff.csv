@@ -2,46 +2,46 @@ name,figure,value
 sdu_slice,bench_commit_stores_per_kcycle,2000
 sdu_slice,bench_new_line_stores_per_kcycle,1676
 sdu_slice,bench_release_latency_cycles,7
-sdu_slice,cell_area_um2,4718.19
+sdu_slice,cell_area_um2,4666.42
 sdu_slice,core_area_um2,10487.1
 sdu_slice,die_area_um2,10487.1
 sdu_slice,excepted_endpoints,0
 sdu_slice,exceptions,4
-sdu_slice,hold_slack_ns,0.008613
+sdu_slice,hold_slack_ns,0.007298
 sdu_slice,period_ns,1.25
-sdu_slice,power_mw,33.771
-sdu_slice,setup_slack_ns,0.061583
+sdu_slice,power_mw,33.7497
+sdu_slice,setup_slack_ns,0.04835
 sdu_slice,synth_cells,22468
 sdu_slice,timed_endpoints,30885
-sdu_slice,wire_length_um,188954
+sdu_slice,wire_length_um,188024
 sdu_top,bench_commit_stores_per_kcycle,2000
 sdu_top,bench_new_line_stores_per_kcycle,1676
 sdu_top,bench_release_latency_cycles,7
-sdu_top,cell_area_um2,2709.33
+sdu_top,cell_area_um2,2385.94
 sdu_top,core_area_um2,61524.4
 sdu_top,die_area_um2,62403.4
 sdu_top,excepted_endpoints,914
 sdu_top,exceptions,21
-sdu_top,hold_slack_ns,0.006715
+sdu_top,hold_slack_ns,0.008569
 sdu_top,max_delays_ns,11.25
 sdu_top,period_ns,1.25
-sdu_top,power_mw,142.465
-sdu_top,setup_slack_ns,0.184466
+sdu_top,power_mw,142.247
+sdu_top,setup_slack_ns,0.158712
 sdu_top,synth_cells,7081
 sdu_top,timed_endpoints,17497
-sdu_top,wire_length_um,264088
+sdu_top,wire_length_um,247392
 sdu_tracker,bench_commit_stores_per_kcycle,2000
 sdu_tracker,bench_new_line_stores_per_kcycle,1676
 sdu_tracker,bench_release_latency_cycles,7
-sdu_tracker,cell_area_um2,3350.16
+sdu_tracker,cell_area_um2,3317.02
 sdu_tracker,core_area_um2,6117.48
 sdu_tracker,die_area_um2,6117.48
 sdu_tracker,excepted_endpoints,0
 sdu_tracker,exceptions,4
-sdu_tracker,hold_slack_ns,0.008158
+sdu_tracker,hold_slack_ns,0.005391
 sdu_tracker,period_ns,1.25
-sdu_tracker,power_mw,2.95524
-sdu_tracker,setup_slack_ns,0.06573
+sdu_tracker,power_mw,2.93289
+sdu_tracker,setup_slack_ns,0.069926
 sdu_tracker,synth_cells,18621
 sdu_tracker,timed_endpoints,16999
-sdu_tracker,wire_length_um,160979
+sdu_tracker,wire_length_um,161056
