@@ -18,7 +18,10 @@ setup at the slow corner and hold at the worst corner, both in functional mode. 
 ``drc`` the router's markers after detailed routing. A clock-tree row (``stage`` cts) gives
 the flow's slacks after the repair that follows the tree. The rows of top-18 and top-19
 give the flow's own slacks on its extraction after the post-route ECO, since neither was
-judged by sign-off, and top-20's come from a sign-off run limited to the timing checks.
+judged by sign-off, and those of slice-12, tracker-08 and top-20 from the whole sign-off runs of the clean build clean-01.
 
 Each run that changed the layout has a record beside the table, with the paths and figures
 behind the change.
+
+``clean-01.rst`` records the clean build: ``make signoff`` from a fresh checkout with an
+empty build folder, which gave the layouts of slice-12, tracker-08 and top-20 again.

@@ -37,4 +37,4 @@ slice-12,sdu_slice,synthesis,routed,48.4,0.0,7.3,0.0,25.2,13,0,4666.4,slice-12.r
 tracker-08,sdu_tracker,synthesis,routed,69.9,0.0,5.4,0.0,37.7,20,0,3317.0,slice-12.rst
 top-18,sdu_top,synthesis,routed,130.7,0.0,9.8,0.0,,,0,,top-18.rst
 top-19,sdu_top,synthesis,routed,116.5,0.0,8.3,0.0,,,0,,top-18.rst
-top-20,sdu_top,synthesis,routed,158.7,0.0,8.6,0.0,150.7,11,0,,top-18.rst
+top-20,sdu_top,synthesis,routed,158.7,0.0,8.6,0.0,150.7,11,0,2385.9,top-18.rst

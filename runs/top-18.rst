@@ -148,3 +148,34 @@ Results
      - 0.840 mW
      - 0.847 mW
      - 0.770 mW
+   * - sign-off: setup at SS / hold at FF
+     - +184.5 / +6.7 ps
+     - not run
+     - not run
+     - +158.7 / +8.6 ps
+   * - sign-off: mean clock arrival at SS / clock skew
+     - 334.9 / 31.8 ps
+     - not run
+     - not run
+     - 259.7 / 29.8 ps
+   * - sign-off: clock power, TT
+     - 0.81 mW
+     - not run
+     - not run
+     - 0.81 mW
+   * - top cells without fill and taps (``make targets``) / cell area (sign-off)
+     - 19,630 / 2,709.3 um2
+     -
+     -
+     - 15,397 / 2,385.9 um2
+   * - flat timing: setup at SS / hold at FF
+     - +61.6 / +1.8 ps (flat-01)
+     - not run
+     - not run
+     - +48.3 / +7.2 ps (flat-02)
+
+top-20 was judged in a whole sign-off run of the clean build clean-01, which laid it out
+again from a fresh checkout and gave the same layout to the last digit (SIGNOFF PASS, 29
+checks passed, with the levels check on slice-12 and tracker-08). The skew figure of
+sign-off (29.8 ps) is the spread of the top's registers' arrivals on sign-off's own
+extraction. The top's cells without fill and taps fell from 19,630 to 15,397 and its cell area by 12%.

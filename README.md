@@ -9,19 +9,21 @@ or held in an owned line. The unit is built in ASAP7 for 800 MHz as one top
 level (`sdu_top`), four slice partitions placed from one master (`sdu_slice`)
 and one tracker partition (`sdu_tracker`), with 20 SRAM macros.
 
-<img src="doc/images/sdu_top_routed.png" width="200" alt="sdu_top routed, run top-17">
+<img src="doc/images/sdu_top_routed.png" width="200" alt="sdu_top routed, run top-20">
 
-The picture shows the routed top (run top-17): the tracker at the north, slices
+The picture shows the routed top (run top-20): the tracker at the north, slices
 0 to 3 below it, the top's logic in the west strip, the south band and the
 channels, and the top's M7 wires over the partitions.
 
-**Status: every level gives SIGNOFF PASS** in a whole sign-off run (runs
-slice-11, tracker-07 and top-17, with all four slices placed from one master),
-and the project's own checks below pass, flat timing across the hierarchy
-included (run flat-01). Figures that rest on the SRAM's typical-only timing view are
-estimates. The sign-off deck judges a sample of the layout's windows (130 of
-648 at the top), and the top's static drop is taken with the supply at its M9
-pins.
+**Status: the clean build signs off.** `make signoff` from a fresh checkout of
+commit b4f89b4 with an empty build folder (run clean-01, 127 minutes) gives
+SIGNOFF PASS at `sdu_slice`, `sdu_tracker` and `sdu_top`, with all four slices
+placed from one master, and every one of the project's own checks passes, flat
+timing across the hierarchy included (flat-02). Its layouts are exactly those of
+runs slice-12, tracker-08 and top-20. Figures that rest on the SRAM's
+typical-only timing view are estimates. The sign-off deck judges a sample of the
+layout's windows (130 of 648 at the top), and the top's static drop is taken
+with the supply at its M9 pins. No release has been made yet.
 
 **RTL freeze:** the RTL is frozen at commit 85ac8c3. None of the layout and
 sign-off runs since then has called for an RTL change. From here on an RTL
@@ -30,29 +32,34 @@ in its commit.
 
 ## Targets and results
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| commit throughput, sustained workload | at least 2,000 stores per 1,000 cycles | 2,000 | testbench `test=workload`, RTL | 85ac8c3 |
-| release latency, directed case | at most 8 cycles | 7 on RTL; 7 on the routed netlists of all levels together | testbench `test=latency`; `make netlist-latency` | 85ac8c3 |
-| throughput with one store per line | stated bound of about 1.9 new lines per cycle | 1,676 stores per 1,000 cycles | testbench `test=new_line`, RTL | 85ac8c3 |
-| coverage of lines and branches, all runs | at least 90% at every level | slice 100% and 100%, tracker 100% and 100%, top 99.4% and 98.4% | sign-off `coverage` check | a8e99f4 |
-| mutants caught, all modules and control logic | at least 26 of 30 and 14 of 20 | slice 30 and 18, tracker 29 and 19, top 28 and 18 | sign-off `mutants` check at each level | 2a02978 |
-| slice size | about 23,000 cells | 22,468 cells synthesized, 26,952 routed | synthesis; `make targets` on slice-11 | 2beb56e |
-| tracker size | about 20,000 cells | 18,621 cells synthesized, 22,011 routed | synthesis; `make targets` on tracker-07 | b72a839 |
-| top's own size | about 11,000 cells | 7,086 cells synthesized, 19,630 routed (about 5,000 of them hold buffers) | synthesis; `make targets` on top-17 | 49d6485 |
-| slice setup and hold, both modes, SS/TT/FF, 5% OCV | met | setup +61.6 ps at SS, hold +8.6 ps at FF | sign-off, slice-11: SIGNOFF PASS | 2beb56e |
-| tracker setup and hold, both modes, SS/TT/FF, 5% OCV | met | setup +65.7 ps at SS, hold +8.2 ps at FF | sign-off, tracker-07: SIGNOFF PASS | b72a839 |
-| top setup and hold on the partition views, both modes, SS/TT/FF | met | setup +184.5 ps at SS, hold +6.7 ps at FF | sign-off, top-17: SIGNOFF PASS | 2a02978 |
-| setup and hold flat, both modes, SS and FF | met | setup +61.6 ps at SS, hold +1.8 ps at FF (a commit input), every partition port met; partition port registers within 8.4 ps of the top's | `make flat-timing`, run flat-01 on slice-11, tracker-07, top-17 | af99a76 |
-| static IR drop | 1% a partition, 2% at the top | slice 0.65%, tracker 0.20%, top 1.77% | sign-off `ir` on slice-11, tracker-07, top-17 | 2a02978 |
-| DRC and LVS | clean | pass at every level (deck on sampled windows, no class beyond a stock block's) | sign-off `drc`, `lvs` | 2a02978 |
-| SLVT share per level | at most 28% | slice 4.1%, tracker 3.3%, top 4.6% | `make targets` on slice-11, tracker-07, top-17 | 49d6485 |
-| utilization | start 52% slices, 50% tracker | 56.6% and 55.1% routed | `make targets` on slice-11, tracker-07 | b72a839 |
-| channels between partitions | at most 12 um | 10.848 um | `make targets` on top-17 | 49d6485 |
-| M6 left to the top | a third of the partitions' M6 tracks | slice 33.6%, tracker 33.5% | `make targets` on slice-11, tracker-07 | b72a839 |
-| die outline | twice as tall as wide | 176.64 x 353.28 um | outline placed-08 | 27ed04d |
-| scan chains | every chain shifts | 7 chains of 2,904, 96, 3,997 and 4 x 7,143 registers pass on the routed netlists | `make scan` on top-17 | 49d6485 |
-| no control output unknown after reset | met | passes on RTL and on the routed netlists | `make fourstate` | 78e1f6c |
+All layout, sign-off and own-check figures come from the clean build clean-01
+(commit b4f89b4).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| commit throughput, sustained workload | at least 2,000 stores per 1,000 cycles | 2,000 | testbench `test=workload`, RTL |
+| release latency, directed case | at most 8 cycles | 7 on RTL, 7 on the routed netlists of all levels together | testbench `test=latency`; `make netlist-latency` on slice-12, tracker-08, top-20 |
+| throughput with one store per line | stated bound of about 1.9 new lines per cycle | 1,676 stores per 1,000 cycles | testbench `test=new_line`, RTL |
+| coverage of lines and branches, all runs | at least 90% at every level | slice 100% and 100%, tracker 100% and 100%, top 99.4% and 98.4% | sign-off `coverage` check, clean-01 |
+| mutants caught, all modules and control logic | at least 26 of 30 and 14 of 20 | slice 30 and 18, tracker 29 and 19, top 28 and 18 | sign-off `mutants` check at each level, clean-01 |
+| slice size | about 23,000 cells | 22,468 synthesized, 28,321 routed (taps included, fill left out) | synthesis; `flow/cell_count.py` on slice-12 |
+| tracker size | about 20,000 cells | 18,621 synthesized, 22,443 routed (taps included) | synthesis; `flow/cell_count.py` on tracker-08 |
+| top's own size | about 7,100 cells (first estimate 11,000, see the specification) | 7,081 synthesized, 20,874 routed (taps included; 534 hold buffers) | synthesis; `flow/cell_count.py` on top-20 |
+| whole design as placed | about 123,000 cells and 20 SRAMs | 156,601 cells without fill (114,931 from synthesis, 12,943 taps, 14,864 repair, 6,206 hold, 5,044 port buffers, 2,324 clock) and 20 SRAMs | `flow/cell_count.py`, clean-01 |
+| slice setup and hold, both modes, SS/TT/FF, 5% OCV | met | setup +48.4 ps at SS, hold +7.3 ps at FF | sign-off, slice-12: SIGNOFF PASS |
+| tracker setup and hold, both modes, SS/TT/FF, 5% OCV | met | setup +69.9 ps at SS, hold +5.4 ps at FF | sign-off, tracker-08: SIGNOFF PASS |
+| top setup and hold on the partition views, both modes, SS/TT/FF | met | setup +158.7 ps at SS, hold +8.6 ps at FF | sign-off, top-20: SIGNOFF PASS |
+| setup and hold flat, both modes, SS and FF | met | setup +48.3 ps at SS, hold +7.2 ps at FF, every partition port met; partition port registers within 12.8 ps of the top's | `make flat-timing`, flat-02 |
+| top clock tree, skew among the top's own registers at SS | at most 30 ps (the project's bound for the redesigned tree) | 29.8 ps, mean arrival 259.7 ps, 534 hold buffers (4,966 in top-17) | sign-off and `make clock-report-top`, top-20 |
+| static IR drop | 1% a partition, 2% at the top | slice 0.65%, tracker 0.20%, top 1.77% | sign-off `ir` on slice-12, tracker-08, top-20 |
+| DRC and LVS | clean | pass at every level (deck on sampled windows, no class beyond a stock block's) | sign-off `drc`, `lvs` |
+| SLVT share per level | at most 28% | slice 6.1%, tracker 3.4%, top 6.3% | `make targets` on slice-12, tracker-08, top-20 |
+| utilization | start 52% slices, 50% tracker | 56.1% and 54.6% routed | `make targets` on slice-12, tracker-08 |
+| channels between partitions | at most 12 um | 10.848 um | `make targets` on top-20 |
+| M6 left to the top | a third of the partitions' M6 tracks | slice 33.6%, tracker 33.5% | `make targets` on slice-12, tracker-08 |
+| die outline | twice as tall as wide | 176.64 x 353.28 um | locked goal on die area, outline placed-08 |
+| scan chains | every chain shifts | 7 chains of 2,904, 96, 3,997 and 4 x 7,143 registers pass on the routed netlists | `make scan` on slice-12, tracker-08, top-20 |
+| no control output unknown after reset | met | passes on RTL and on the routed netlists | `make fourstate` |
 
 ## What is closed and what is open
 
@@ -60,19 +67,20 @@ Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the
 design review table, the two protocol models (`make model`, outside CI), the
 RTL of every level at full size, the self-checking testbench with ten runs,
 the constraints of both modes, synthesis and equivalence of each level, the
-floorplan, power grids, scan chains, clock trees and routing of every level,
-the partition views (abstract and Liberty at SS, TT and FF) and the hand-off
-views (`make handoff`), whole sign-off runs of the slice and the tracker with
-SIGNOFF PASS, and the project's own checks listed below.
+floorplan, power grids, scan chains, clock trees, routing and the post-route
+ECO of every level, the partition views, the hand-off views and the
+integration notes (`doc/integration.rst`), and a clean build that signs off at
+every level with every own check passing.
 
-Open: fast-corner hold is met by the flow's 8 ps margin alone in every level
-(+8.6, +8.2 and +6.7 ps), and flat timing finds the commit inputs 4.9 ps
-tighter (+1.8 ps), since its mean clock arrival also counts the partitions'
-registers. The bound on clock offset between levels (62.5 ps, 5% of the
-period) is the project's own, since the specification gives none. The top carries about 5,000
-hold buffers, since its own registers spread over about 120 ps of clock
-arrival. L2 requests are sent round-robin, not oldest epoch first, which can
-delay an older epoch when L2 credits are few (performance only).
+Open: hold at FF is met by a few picoseconds at every level (+7.3, +5.4 and
++8.6 ps, flat +7.2 ps), all of it on scan links or on an input with a hold
+budget of 0 ps, since repair aims at the flow's 8 ps margin on the flow's own
+constraints. The bound on clock offset between levels (62.5 ps, 5% of the
+period) is the project's own, since the specification gives none. The top's
+skew of 29.8 ps at SS lies just inside its 30 ps bound. L2 requests are sent
+round-robin, not oldest epoch first, which can delay an older epoch when L2
+credits are few (performance only). The release runs (`signoff run --release`)
+have not been made.
 
 ## Building and testing
 
