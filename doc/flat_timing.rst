@@ -185,11 +185,12 @@ missing, each of which must fail.
 Results
 -------
 
-Run flat-01 linked the final netlists and SPEFs of the whole sign-off runs
-slice-11, tracker-07 and top-17 (``build/signoff/sdu_slice``, ``sdu_tracker``
-and ``sdu_top``), with the default variables. ``make flat-timing`` passes:
-setup and hold are met in both modes at both corners, with no violating
-endpoint.
+Run flat-02 linked the final netlists and SPEFs of the whole sign-off runs
+slice-12, tracker-08 and top-20 (``build/signoff/sdu_slice``, ``sdu_tracker``
+and ``sdu_top``), with the default variables. It was made by ``make
+flat-timing`` in the clean build clean-01, whose layouts are exactly those of
+slice-12, tracker-08 and top-20. ``make flat-timing`` passes: setup and hold
+are met in both modes at both corners, with no violating endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -203,32 +204,32 @@ endpoint.
      - session (s)
    * - ``func``
      - SS
-     - 61.6
+     - 48.3
      - 0
-     - 22.9
-     - 0
-     - 405
-   * - ``func``
-     - FF
-     - 390.2
-     - 0
-     - 1.8
-     - 0
-     - 422
-   * - ``shift``
-     - SS
-     - 3,974.3
-     - 0
-     - 22.9
+     - 21.9
      - 0
      - 385
+   * - ``func``
+     - FF
+     - 391.0
+     - 0
+     - 7.2
+     - 0
+     - 380
+   * - ``shift``
+     - SS
+     - 4,090.3
+     - 0
+     - 21.9
+     - 0
+     - 381
    * - ``shift``
      - FF
-     - 4,478.4
+     - 4,519.3
      - 0
-     - 1.8
+     - 7.2
      - 0
-     - 399
+     - 373
 
 .. list-table:: Worst paths
    :header-rows: 1
@@ -241,45 +242,45 @@ endpoint.
      - to
    * - ``func`` SS
      - setup
-     - 61.6
-     - ``u_slice1/u_queue.g_entry[32].buffer[0]`` (slice)
-     - ``u_slice1/u_queue.u_data.u_macro/raddr_in[2]`` (slice)
-   * - ``func`` SS
+     - 48.3
+     - ``u_slice0/revoke_q[7]`` (slice)
+     - ``u_slice0/u_queue.u_data.u_macro/raddr_in[3]`` (slice)
+   * - ``func`` and ``shift`` SS
      - hold
-     - 22.9
+     - 21.9
      - ``u_tracker/probe_open_q`` (tracker)
      - ``u_tracker/g_bank[3].u_bank.g_entry[8].entry_line_q[0]/SI`` (tracker)
    * - ``func`` FF
      - setup
-     - 390.2
+     - 391.0
      - ``u_tracker/l2_prs_valid`` (tracker)
      - ``l2_prs_valid`` (top pin)
-   * - ``func`` FF
+   * - ``func`` and ``shift`` FF
      - hold
-     - 1.8
-     - ``cmt_addr[29]`` (top pin)
-     - ``u_commit.lane_addr[0][26]`` (top)
+     - 7.2
+     - ``u_tracker/g_port[2].u_port.g_slot[3].line_q[12]`` (tracker)
+     - ``u_tracker/g_port[3].u_port.in_line_q[0]/SI`` (tracker)
    * - ``shift`` SS and FF
      - setup
-     - 3,974.3 and 4,478.4
-     - ``u_tracker/g_bank[0].u_bank.g_entry[4].entry_buffer_q[3]`` (tracker)
-     - ``scan_out[2]`` (top pin)
+     - 4,090.3 and 4,519.3
+     - ``scan_in[3]`` (top pin)
+     - ``u_slice0/u_input.g_item[0].item[62]/SI`` (slice)
 
-The worst paths inside the partitions are those of their own sign-off: the
-slice's store-data read address at 61.6 ps (slice-11: 61.6 ps), the tracker's
-setup at 65.7 ps and hold at FF at 8.2 ps (tracker-07: 65.7 and 8.2 ps), and
-the slice's hold at FF at 8.6 ps (slice-11: 8.6 ps). The worst hold, 1.8 ps
-at FF on the commit inputs, is 4.9 ps below the worst hold of the top's own
-sign-off (6.7 ps, top-17).
-The constraints time the inputs from the register nearest the mean clock
-arrival, and in the flat session that mean covers the registers of every level,
-so the commit inputs count from a register in slice 0 and not from one of the
-top's. The paths through the partition ports are given in the partition port
-budgets, section Flat slack: every timed port meets its budget.
+The worst setup path is the slice's own worst path, from ``revoke_q[7]`` to
+the store-data read address, at 48.3 ps (slice-12: 48.4 ps). The worst hold,
+7.2 ps at FF, is a scan link inside the tracker. In flat-01, on slice-11,
+tracker-07 and top-17, the worst hold was 1.8 ps at FF on the commit inputs
+(``cmt_addr[29]``). The constraints time the inputs from the register nearest
+the mean clock arrival, and in the flat session that mean covers the registers
+of every level, so the commit inputs counted from a register in slice 0 and
+not from one of the top's. In flat-02 they are no longer the worst hold, so their
+hold slack is at least 7.2 ps. The paths through the partition ports are given
+in the partition port budgets, section Flat slack: every timed port meets its
+budget.
 
-``clk`` arrives at the registers of each level as follows (ps, midway between
-early and late, ``func``; skew is the mean at the partition's port registers
-less the mean at the top's port registers).
+``clk`` arrives at the registers of each level as follows in flat-02 (ps,
+midway between early and late, ``func``, skew is the mean at the partition's
+port registers less the mean at the top's port registers).
 
 .. list-table::
    :header-rows: 1
@@ -296,126 +297,123 @@ less the mean at the top's port registers).
    * - SS
      - top
      - 2,904
-     - 320.0
-     - 351.9
-     - 334.9
+     - 246.7
+     - 276.4
+     - 259.7
      - 583
-     - 334.8
+     - 263.0
      -
    * - SS
      - ``u_slice0``
      - 7,143
-     - 332.6
-     - 376.4
-     - 340.2
+     - 256.6
+     - 299.8
+     - 264.9
      - 628
-     - 341.9
-     - 7.1
+     - 269.9
+     - 6.9
    * - SS
      - ``u_slice1``
      - 7,143
-     - 333.7
-     - 377.4
-     - 341.3
+     - 258.2
+     - 301.4
+     - 266.5
      - 628
-     - 343.0
-     - 8.2
+     - 271.5
+     - 8.5
    * - SS
      - ``u_slice2``
      - 7,143
-     - 324.2
-     - 367.9
-     - 331.8
+     - 262.5
+     - 305.7
+     - 270.8
      - 628
-     - 333.5
-     - -1.3
+     - 275.8
+     - 12.8
    * - SS
      - ``u_slice3``
      - 7,143
-     - 333.9
-     - 377.6
-     - 341.5
+     - 261.6
+     - 304.8
+     - 269.8
      - 628
-     - 343.2
-     - 8.4
+     - 274.8
+     - 11.8
    * - SS
      - ``u_tracker``
      - 3,997
-     - 335.6
-     - 353.1
-     - 343.8
+     - 266.8
+     - 284.8
+     - 274.5
      - 764
-     - 341.0
-     - 6.2
+     - 272.0
+     - 8.9
    * - FF
      - top
      - 2,904
-     - 197.6
-     - 223.2
-     - 210.0
+     - 153.4
+     - 183.2
+     - 165.7
      - 583
-     - 208.9
+     - 169.0
      -
    * - FF
      - ``u_slice0``
      - 7,143
-     - 196.5
-     - 233.6
-     - 204.5
+     - 157.2
+     - 193.8
+     - 165.8
      - 628
-     - 208.6
-     - -0.3
+     - 173.6
+     - 4.7
    * - FF
      - ``u_slice1``
      - 7,143
-     - 196.8
-     - 233.8
-     - 204.8
+     - 158.6
+     - 195.2
+     - 167.2
      - 628
-     - 208.9
-     - 0.0
+     - 175.1
+     - 6.1
    * - FF
      - ``u_slice2``
      - 7,143
-     - 192.5
-     - 229.5
-     - 200.5
+     - 163.2
+     - 199.8
+     - 171.7
      - 628
-     - 204.6
-     - -4.3
+     - 179.6
+     - 10.6
    * - FF
      - ``u_slice3``
      - 7,143
-     - 200.9
-     - 237.9
-     - 208.8
+     - 162.2
+     - 198.8
+     - 170.8
      - 628
-     - 212.9
-     - 4.1
+     - 178.6
+     - 9.7
    * - FF
      - ``u_tracker``
      - 3,997
-     - 203.6
-     - 217.0
-     - 210.4
+     - 168.1
+     - 181.7
+     - 175.4
      - 764
-     - 211.3
-     - 2.5
+     - 176.5
+     - 7.6
 
-Every partition's port registers lie within 8.4 ps of the top's at SS and 4.3
-ps at FF, well inside the 62.5 ps bound. The spread of the registers inside
-each level is judged by that level's own sign-off.
+Every partition's port registers lie within 12.8 ps of the top's at SS and
+10.6 ps at FF, well inside the 62.5 ps bound. The top's mean at SS, 259.7 ps,
+is the mean that top-20's sign-off measured. The spread of the registers
+inside each level is judged by that level's own sign-off.
 
-OpenSTA reports 425 drivers without parasitics in every session. None of them
-has a load: 33 unread inputs of the top (``apb_paddr[1:0]``,
-``apb_pwdata[31:7]`` and bits 2:0 of each lane of ``cmt_addr``), five unused
-carry outputs of the top's adders, and 94 unloaded outputs in each slice and 11
-in the tracker. No net with a load lacks parasitics, and no net is partly
-annotated, so the top's SPEF joins the partitions' at every partition pin.
+In flat-02 no driven net of the partitions, the top or the partition ports
+lacks parasitics, so the top's SPEF joins the partitions' at every partition
+pin.
 
-The four sessions took 6 to 7 minutes each and ``make flat-timing`` 14 minutes,
-two sessions at a time on four threads while other jobs shared the machine.
-``make flat-selftest`` passes its 13 cases in about 2 minutes.
+The four sessions of flat-02 took 373 to 385 s each, two sessions at a time on
+four threads. ``make flat-selftest`` passes its 13 cases in about 2 minutes.
 
 Development runs
 ~~~~~~~~~~~~~~~~
