@@ -536,8 +536,8 @@ stores therefore gives its first beat in cycle 14.
 
 The figures are measured over cycles 1,000 to 5,000 of the stream in
 ``test=workload`` and ``test=new_line``. All three come from the RTL.
-``test=latency`` also measures seven cycles on the routed netlists of slice-11,
-tracker-07 and top-17 simulated together (see Netlist simulation). The
+``test=latency`` also measures seven cycles on the routed netlists of slice-12,
+tracker-08 and top-20 simulated together (see Netlist simulation). The
 sustained workload also provides the switching activity for the power
 analysis.
 
@@ -594,7 +594,8 @@ than the tree builder had them. The top's scan chains are stitched again once
 the tree stands (see Modes).
 
 The insertion delays below are the mean clock arrival at each level's
-registers, measured by sign-off on the routed layouts.
+registers, measured by sign-off on the routed layouts. The clean build
+clean-01 (``make signoff`` from a fresh checkout) gave exactly these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -606,19 +607,19 @@ registers, measured by sign-off on the routed layouts.
      - run
    * - ``sdu_slice``, from its clock pin
      - 197.6 ps
-     - 149.6 ps
-     - 123.7 ps
-     - slice-11
+     - 149.5 ps
+     - 123.6 ps
+     - slice-12
    * - ``sdu_tracker``, from its clock pin
-     - 178.8 ps
-     - 133.8 ps
-     - 109.5 ps
-     - tracker-07
+     - 179.2 ps
+     - 134.2 ps
+     - 109.7 ps
+     - tracker-08
    * - ``sdu_top``, from ``clk``
-     - 334.9 ps
-     - 253.6 ps
-     - 210.0 ps
-     - top-17
+     - 259.7 ps
+     - 198.2 ps
+     - 165.7 ps
+     - top-20
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) is used only by the APB block.
 Every crossing between the two clocks goes through a two-flop synchronizer
@@ -1079,8 +1080,8 @@ slice 3's north edge (y = 75.168 um), about 238 um. On M7 (12.5 ohm and
 This fits the top's 300 ps share of a partition-to-partition path (Port
 budgets). The release broadcast is therefore built without a pipeline register
 and the eighth cycle of the release latency stays spare. In flat timing of the
-routed levels (flat-01), the least setup slack between two partitions is
-224.1 ps at SS, on the released mask from the tracker to slice 3.
+routed levels (flat-02), the least setup slack between two partitions is
+391.2 ps at SS, on the released mask from the tracker to slice 3.
 
 Pending lines
 ~~~~~~~~~~~~~
