@@ -96,27 +96,28 @@ abstract and ``--checks`` for a subset of the level's checks.
 Results
 -------
 
-``make targets`` was run on the routed layouts of slice-11, tracker-07 and
-top-17, the top on the abstracts of those partitions. Every item passes.
+``make targets`` was run in the clean build clean-01 on the routed layouts of
+slice-12, tracker-08 and top-20, which clean-01 gave exactly, the top on the
+abstracts of those partitions. Every item passes.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - slice-11
-     - tracker-07
-     - top-17
+     - slice-12
+     - tracker-08
+     - top-20
    * - SLVT cells
-     - 1,094 of 26,952 (4.1%)
-     - 719 of 22,011 (3.3%)
-     - 911 of 19,630 (4.6%)
+     - 1,622 of 26,631 (6.1%)
+     - 731 of 21,737 (3.4%)
+     - 977 of 15,397 (6.3%)
    * - fill, decap and tap cells set aside (SLVT)
-     - 36,847 (1,000)
-     - 25,990 (706)
-     - 44,620 (1,292)
+     - 36,908 (1,621)
+     - 26,131 (732)
+     - 45,821 (1,482)
    * - utilization
-     - 56.6%
-     - 55.1%
+     - 56.1%
+     - 54.6%
      -
    * - channels (um)
      -
@@ -131,8 +132,8 @@ top-17, the top on the abstracts of those partitions. Every item passes.
      - 198 of 591 (33.5%)
      -
    * - partition M6 shapes in the bands
-     - 0 of 14,484
-     - 0 of 8,479
+     - 0 of 12,873
+     - 0 of 9,670
      -
    * - nearest partition M6 to a band (um)
      - 0.096
@@ -141,7 +142,7 @@ top-17, the top on the abstracts of those partitions. Every item passes.
    * - top signal wiring
      -
      -
-     - 264,088 um, 42% of it on M7
+     - 247,392 um, 43% of it on M7
    * - supply shapes on M8 and M9
      -
      -
