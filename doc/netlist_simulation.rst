@@ -66,7 +66,7 @@ and reports the traced length and the inverters on the links between registers
 beside the required length. The trace is a diagnosis only, and the simulation
 decides.
 
-.. list-table:: ``make scan`` on the routed netlists of slice-11, tracker-07 and top-17 (top 13 s)
+.. list-table:: ``make scan`` in clean-01, on the routed netlists of slice-12, tracker-08 and top-20
    :header-rows: 1
    :widths: 12 18 12 12 12 34
 
@@ -123,7 +123,7 @@ a net of its own, and both chains pass on the routed top.
 ``tests/scan/break_chain.py`` in ``build/scansim/scan/broken`` and passes only
 if each of them fails its chain with a chain result.
 
-.. list-table:: ``make scan-broken`` (37 to 40 s)
+.. list-table:: ``make scan-broken`` in clean-01
    :header-rows: 1
    :widths: 15 45 40
 
@@ -157,33 +157,29 @@ data registers without reset, such as those behind ``l2_req_id`` and
 the cell models start at random values (seed 1), as they do in the bench's own
 runs. The SRAM words still start unknown. From an all-unknown start the bench
 stops at cycle 30 on ``l2_req_id`` and ``l2_req_line``. The four-state reset
-check runs from that start instead.
+check runs from that start instead. In clean-01 ``make fourstate`` passes on the
+RTL and on the routed netlists of slice-12, tracker-08 and top-20.
 
-.. list-table:: ``make netlist-latency`` (3 to 5 s a run)
+.. list-table:: ``make netlist-latency``
    :header-rows: 1
    :widths: 50 15 35
 
    * - top netlist, with the routed partitions
      - figure
      - result
-   * - ``build/layout/sdu_top/routed.v`` (top-17), seed 1
+   * - ``build/layout/sdu_top/routed.v`` (top-20, in clean-01), seed 1
      - 7
      - pass
    * - ``build/layout/sdu_top/placed.v`` (top-09 outline), seeds 1 and 2
      - 7
      - pass
-   * - ``build/layout/sdu_top/cts.v``, seed 1
-     - 7
-     - pass
-   * - ``build/synth/sdu_top/synth.v``, seed 1
-     - 7
-     - pass
 
-Each case gave 7 cycles in all four slices with one store in the line and 9
-with three, at the same cycles as the RTL run. ``make netlist-latency-broken``
+Each run gave 7 cycles in all four slices with one store in the line and 9
+with three, at the same cycles as the RTL run. The partitions of the clean-01
+run are slice-12 and tracker-08. ``make netlist-latency-broken``
 adds two register stages (a flop and an inverter each) on the ``released``
 input of every slice with ``tests/latency/add_release_stages.py``, in a copy in
-``build/scansim/latency``. That run gives 9 cycles with one store and 11 with
+``build/scansim/latency``. In clean-01 that run gives 9 cycles with one store and 11 with
 three, the bench reports eight latency errors and ``BENCH FAIL``, and the target
 passes only because the run fails on the latency.
 
