@@ -87,7 +87,7 @@ model and the pipeline model are the two protocol models.
      - The measured case is defined with one store, and each further merged
        store adds one cycle.
      - ``test=latency``, 7 cycles on the RTL and on the routed netlists of
-       slice-11, tracker-07 and top-17
+       slice-12, tracker-08 and top-20
      - fixed
    * - DR9
      - A repeated acknowledgment brings an epoch count to zero early, releases
@@ -117,8 +117,8 @@ model and the pipeline model are the two protocol models.
        outputs.
      - minor
      - ``clk`` enters at the middle of the west edge.
-     - flat timing of the ``l2_`` ports in flat-01, all met, least setup
-       slack 209.5 ps (``l2_prs_valid``)
+     - flat timing of the ``l2_`` ports in flat-02, all met, least setup
+       slack 210.7 ps (``l2_prs_valid``)
      - fixed
    * - DR13
      - With every store to a new line, 40 entries held 21 cycles each and
