@@ -671,11 +671,14 @@ its old value until at least 8 ps (the hold uncertainty) after the mean
 arrival at FF. The neighbour's hold time, and any offset between its clock and
 the block's mean, are left to the neighbour and the chip's clock tree.
 
-The margins at the pins are small. The last whole sign-off of the top (top-17)
-met hold at FF by 6.7 ps, within the flow's 8 ps margin, and flat timing of
-the assembled block (flat-01, on slice-11, tracker-07 and top-17) found 1.8 ps
-on the commit inputs (``cmt_addr[29]``), where the mean also counts the
-partitions' registers.
+The margins at the pins are small. The last whole sign-off of the top (top-20)
+met hold at FF by 8.6 ps, near the flow's 8 ps margin, and that of the tracker
+(tracker-08) by 5.4 ps on ``l2_ack_id[13]``, an input with no hold budget at
+the mean arrival. Flat timing of the assembled block (flat-02, on slice-12,
+tracker-08 and top-20) found 7.2 ps at worst, on a scan link inside the
+tracker. In flat-01, on slice-11, tracker-07 and top-17, the commit inputs
+(``cmt_addr[29]``) had 1.8 ps, because the mean also counts the partitions'
+registers.
 
 Resets and power-on
 -------------------
@@ -808,7 +811,7 @@ the partition and connected through the top.
 
 The scan flop has only an inverted output, so a chain of odd length (chains 2
 to 6) delivers its pattern inverted at ``scan_out``. ``make scan`` shifted every
-chain through the routed netlists of slice-11, tracker-07 and top-17 at its
+chain through the routed netlists of slice-12, tracker-08 and top-20 at its
 full length.
 
 .. list-table:: Modes
@@ -875,21 +878,22 @@ chip's grid up to those pins.
    * - top
      - 2%
      - 1.77% (12.4 mV, at ``u_slice2``)
-     - top-17
+     - top-20
    * - slice
      - 1%
      - 0.65%
-     - slice-11
+     - slice-12
    * - tracker
      - 1%
      - 0.20%
-     - tracker-07
+     - tracker-08
 
-The top's figure is from top-17 and will be replaced by that of the current
-routed top (top-20). Added at their worst points, the drops of top-17 and
-slice-11 come to 2.42%, so a drop of up to 0.58% in the chip's grid up to the
-M9 pins still keeps every cell within 3%. Sign-off of top-17 estimates the
-block's power at 142.5 mW with the activity of the sustained workload.
+Added at their worst points, the drops of top-20 and slice-12 come to 2.42%,
+so a drop of up to 0.58% in the chip's grid up to the M9 pins still keeps every
+cell within 3%. Sign-off of top-20 estimates the block's power at 142.2 mW with
+the activity of the sustained workload. The clean build clean-01 (``make
+signoff`` from a fresh checkout) gave exactly the layouts of slice-12,
+tracker-08 and top-20, with the same figures.
 
 Blockages and shared routing
 ----------------------------
@@ -920,15 +924,15 @@ M6 in these bands.
      - 10
      - 34
      - 340 of 1,013 (33.6%)
-     - slice-11
+     - slice-12
    * - tracker
      - 6
      - 33
      - 198 of 591 (33.5%)
-     - tracker-07
+     - tracker-08
 
 No partition M6 shape lies inside a band, and the nearest lies 0.096 um from
-one (slice-11 and tracker-07). The targets check does not test whether the
+one (slice-12 and tracker-08). The targets check does not test whether the
 top's own M6 over a partition stays inside the bands.
 
 What the results rest on
@@ -949,8 +953,8 @@ The block's results carry these limits:
 * The top is timed, routed and checked on the partitions' abstracts and timing
   views. Its LVS traces the partitions to their pins and not inside, and each
   partition is checked in its own sign-off. Flat timing across the levels
-  (flat-01) was run on slice-11, tracker-07 and top-17.
-* The DRC deck ran on a sample of windows, 130 of the top's 648 in top-17,
+  (flat-02) was run on slice-12, tracker-08 and top-20.
+* The DRC deck ran on a sample of windows, 130 of the top's 648 in top-20,
   which the run draws at random. Markers in the rules that stock blocks also
   break are not judged.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
@@ -963,8 +967,8 @@ The block's results carry these limits:
   ``scan_mode`` at 0 and leave ``scan_out`` out. Only ``func`` and ``shift``
   are constrained, and no capture cycle (``scan_mode`` high, ``scan_en`` low)
   is timed or simulated.
-* Hold at FF is met by about the flow's 8 ps margin alone at every level
-  (8.6 ps in slice-11, 8.2 ps in tracker-07, 6.7 ps in top-17).
+* Hold at FF is met by no more than about the flow's 8 ps margin at every
+  level (7.3 ps in slice-12, 5.4 ps in tracker-08, 8.6 ps in top-20).
 * The bound of 62.5 ps on the clock offset between levels is the project's
   own, since the specification gives none.
 
