@@ -376,9 +376,18 @@ handoff_flat = FLAT_TOP_NETLIST=$(call handoff_signoff,sdu_top)/layout/final.v \
 	FLAT_TRACKER_SPEF_DIR=$(call handoff_signoff,sdu_tracker)/parasitics
 
 .PHONY: handoff handoff-flat handoff-pins
+# The sessions run in a folder of their own, and the hand-off takes their reports.
+HANDOFF_FLAT_RUN := build/flat-handoff
 handoff-flat: $(foreach level,sdu_slice sdu_tracker sdu_top,$(call handoff_signoff,$(level))/parasitics/SS.spef)
-	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory flat-timing $(handoff_flat) FLAT_DIR=build/handoff/flat
-	cd $(LAYOUT_ROOT) && python3 flow/port_table.py --dir build/handoff/flat --out build/handoff/flat/ports.rst \
+	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory flat-timing $(handoff_flat) FLAT_DIR=$(HANDOFF_FLAT_RUN)
+	rm -rf $(HANDOFF)/flat
+	cd $(LAYOUT_ROOT) && for session in func/SS func/FF shift/SS shift/FF; do \
+	  mkdir -p build/handoff/flat/$$session && \
+	  cp $(addprefix $(HANDOFF_FLAT_RUN)/$$session/,setup.rpt hold.rpt setup_ends.rpt hold_ends.rpt annotation.rpt summary.tsv) \
+	    build/handoff/flat/$$session/ || exit 1; \
+	done
+	cp $(LAYOUT_ROOT)/$(HANDOFF_FLAT_RUN)/summary.txt $(HANDOFF)/flat/summary.txt
+	cd $(LAYOUT_ROOT) && python3 flow/port_table.py --dir $(HANDOFF_FLAT_RUN) --out build/handoff/flat/ports.rst \
 		--config sdu_slice=signoff/sdu_slice.toml sdu_tracker=signoff/sdu_tracker.toml \
 		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
 
