@@ -112,12 +112,13 @@ last. Any failure fails the target, and every part still runs.
 | `make flat-timing`, `make flat-selftest` | flat timing across the hierarchy in both modes at SS and FF, the partition port table, clock insertion across levels, and bad inputs that must fail |
 | `make guards-selftest`, `make pin-order-selftest` | the flow's stops on bad constraints, and the pin order check on bad DEFs |
 
-`make handoff` builds `build/handoff`: for each level the GDS, the LEF
+`make handoff` builds `build/handoff`. Each level gets its GDS, the LEF
 abstract, Liberty at SS, TT and FF, the final netlist, sign-off's parasitics at
 SS, TT and FF, and the constraints of both modes written out on the routed
-layout (for a partition, its budgets); for the top also its pin orders by edge
-(`pins/`, from `flow/pin_order.py`) and, in `flat/`, the flat timing reports of
-both modes at SS and FF with the partition port table; and the budget document.
+layout, which for a partition are its budgets. The top also gets its pin orders
+by edge in `pins/` (from `flow/pin_order.py`). The flat timing reports of both
+modes at SS and FF with the partition port table go to `flat/`, beside a copy of
+the budget document.
 The integration notes are in `doc/integration.rst`. Stages are redone when the
 content of an input, a script or a stage's commands changes (`flow/stamps.mk`),
 not when a date does.
