@@ -229,3 +229,21 @@ south band are short and each need their own. Setup, slew and long-wire repair f
 (14,864): at the top, 2,385 of its 5,837 come from the repair at global route on the long
 nets that cross the partitions. Port buffers (5,044), hold repair (6,206) and the clock
 trees (2,324) make up most of the rest.
+
+Release runs
+------------
+
+The release bars were then run on the same layouts, one level at a time
+(``signoff run signoff/NAME.toml --release``, each in a folder of its own), with the
+``record`` check comparing every figure with ``runs/signoff.csv`` as recorded above:
+
+.. code-block:: text
+
+   SIGNOFF PASS sdu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdu_tracker: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They took 26, 17 and 54 minutes. Nothing was open. The flow has changed since commit
+b4f89b4 in its hand-off and stamps only, so no release is named after this build. The
+release is to come from a clean build of the commit that it names.
+

@@ -23,7 +23,10 @@ timing across the hierarchy included (flat-02). Its layouts are exactly those of
 runs slice-12, tracker-08 and top-20. Figures that rest on the SRAM's
 typical-only timing view are estimates. The sign-off deck judges a sample of the
 layout's windows (130 of 648 at the top), and the top's static drop is taken
-with the supply at its M9 pins. No release has been made yet.
+with the supply at its M9 pins. The release runs (`signoff run --release`) pass
+at every level on the same layouts, with nothing open. Release 1.0 has not been
+made: it is to come from a clean build of the commit that it names, since the
+hand-off and the stage stamps have changed since b4f89b4.
 
 **RTL freeze:** the RTL is frozen at commit 85ac8c3. None of the layout and
 sign-off runs since then has called for an RTL change. From here on an RTL
@@ -79,8 +82,9 @@ constraints. The bound on clock offset between levels (62.5 ps, 5% of the
 period) is the project's own, since the specification gives none. The top's
 skew of 29.8 ps at SS lies just inside its 30 ps bound. L2 requests are sent
 round-robin, not oldest epoch first, which can delay an older epoch when L2
-credits are few (performance only). The release runs (`signoff run --release`)
-have not been made.
+credits are few (performance only). `make handoff` has been run after
+`make signoff` in the clean build's folder, and not yet alone from a fresh
+checkout.
 
 ## Building and testing
 
