@@ -243,7 +243,7 @@ The release bars were then run on the same layouts, one level at a time
    SIGNOFF PASS sdu_tracker: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS sdu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-They took 26, 17 and 54 minutes. Nothing was open. The flow has changed since commit
+They took 26, 17 and 51 minutes. Nothing was open. The flow has changed since commit
 b4f89b4 in its hand-off and stamps only, so no release is named after this build. The
 release is to come from a clean build of the commit that it names.
 
