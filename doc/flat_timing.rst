@@ -190,7 +190,8 @@ slice-12, tracker-08 and top-20 (``build/signoff/sdu_slice``, ``sdu_tracker``
 and ``sdu_top``), with the default variables. It was made by ``make
 flat-timing`` in the clean build clean-01, whose layouts are exactly those of
 slice-12, tracker-08 and top-20. ``make flat-timing`` passes: setup and hold
-are met in both modes at both corners, with no violating endpoint.
+are met in both modes at both corners, with no violating endpoint. The release
+build clean-02 of release 1.0 gave the same figures to the last digit.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,10 @@ scan network on its south edge. The ports and the rules that hold at them are
 given in the interface specification. These notes give what the chip needs to
 place, connect, clock, reset, test and power the block.
 
+These notes describe release 1.0 (tag ``v1.0``), built from commit 867186e.
+Its release build clean-02 gave exactly the layouts of runs slice-12,
+tracker-08 and top-20, which the figures below name.
+
 Outline and orientation
 -----------------------
 
@@ -891,9 +895,9 @@ chip's grid up to those pins.
 Added at their worst points, the drops of top-20 and slice-12 come to 2.42%,
 so a drop of up to 0.58% in the chip's grid up to the M9 pins still keeps every
 cell within 3%. Sign-off of top-20 estimates the block's power at 142.2 mW with
-the activity of the sustained workload. The clean build clean-01 (``make
-signoff`` from a fresh checkout) gave exactly the layouts of slice-12,
-tracker-08 and top-20, with the same figures.
+the activity of the sustained workload. The clean build clean-01 and the release build
+clean-02 of release 1.0 (``make signoff`` from a fresh checkout) gave exactly
+the layouts of slice-12, tracker-08 and top-20, with the same figures.
 
 Blockages and shared routing
 ----------------------------
@@ -1011,6 +1015,9 @@ inside it.
    * - ``budgets.rst``
      - the partition port budgets
 
-``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. The flat timing
+``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. Built alone from a
+fresh checkout of release 1.0, ``make handoff`` took 40 minutes and wrote the
+same files as the release build, but for the dates in the GDS and SPEF headers
+(run clean-02). The flat timing
 reports and their checks are described in Flat timing, and the budgets in
 Partition port budgets.

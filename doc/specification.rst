@@ -595,7 +595,8 @@ the tree stands (see Modes).
 
 The insertion delays below are the mean clock arrival at each level's
 registers, measured by sign-off on the routed layouts. The clean build
-clean-01 (``make signoff`` from a fresh checkout) gave exactly these layouts.
+clean-01 (``make signoff`` from a fresh checkout) and the release build
+clean-02 of release 1.0 gave exactly these layouts.
 
 .. list-table::
    :header-rows: 1

@@ -98,7 +98,8 @@ Results
 
 ``make targets`` was run in the clean build clean-01 on the routed layouts of
 slice-12, tracker-08 and top-20, which clean-01 gave exactly, the top on the
-abstracts of those partitions. Every item passes.
+abstracts of those partitions. Every item passes. The release build clean-02
+of release 1.0 gave the same layouts, and its ``make targets`` passed as well.
 
 .. list-table::
    :header-rows: 1

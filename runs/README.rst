@@ -25,3 +25,7 @@ behind the change.
 
 ``clean-01.rst`` records the clean build: ``make signoff`` from a fresh checkout with an
 empty build folder, which gave the layouts of slice-12, tracker-08 and top-20 again.
+
+``clean-02.rst`` records the release build of release 1.0: ``make signoff`` with the
+release bars from a fresh checkout of commit 867186e, which gave the same layouts and
+figures once more, and ``make handoff`` alone from a second fresh checkout.
