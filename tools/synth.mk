@@ -9,8 +9,9 @@ export SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 # partitions stay black boxes at the top, whose views come from their layouts
 synth_boxes_sdu_top := sdu_slice sdu_tracker
 
-# each level's sources, read once
-read_level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# each level's sources, read once, from its design file or the one that SYNTH_DESIGN_<level> names
+design_file = $(or $(SYNTH_DESIGN_$(1)),designs/$(1).json)
+read_level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
 level_files = $(or $(files_$(1)),$(eval files_$(1) := $(call read_level_files,$(1)))$(files_$(1)))
 
 # Each step depends on the content of its inputs and on its commands, which include the
@@ -24,7 +25,7 @@ endef
 
 .SECONDEXPANSION:
 $(SYNTH_DIR)/%/synth.v: $$(call commands,synthesis.$$*,$$(call synthesis,$$*) SYNTH_LIBS=$$(SYNTH_LIBS)) \
-		$$(call content,designs/$$*.json constraints/$$*_func.sdc tools/synth.tcl $$(call level_files,$$*))
+		$$(call content,$$(call design_file,$$*) constraints/$$*_func.sdc tools/synth.tcl $$(call level_files,$$*))
 	$(call synthesis,$*)
 
 # the job runs where the inputs lie one folder below, by the real path, as eqcheck wants
@@ -37,7 +38,7 @@ cd "$$(realpath $(SYNTH_DIR))" && eqcheck --config $(1)/equiv.yaml > $(1)/equiv.
 endef
 
 $(SYNTH_DIR)/%/equiv.pass: $(SYNTH_DIR)/%/synth.v $$(call commands,equivalence.$$*,$$(call equivalence,$$*) SYNTH_LIBS=$$(SYNTH_LIBS)) \
-		$$(call content,designs/$$*.json tools/equiv.yaml tools/equiv_job.py)
+		$$(call content,$$(call design_file,$$*) tools/equiv.yaml tools/equiv_job.py)
 	$(call equivalence,$*)
 
 synthesis_summary = python3 tools/synth_summary.py $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)) | tee $(SYNTH_DIR)/summary.txt
