@@ -30,6 +30,7 @@ include tools/synth.mk
 -include proto/model.mk
 -include flow/targets.mk
 -include flow/flat.mk
+-include flow/release.mk
 
 synth: build/synth/summary.txt
 

@@ -1,0 +1,51 @@
+l2-order-01: L2 request order with one request credit per lane, on the 1.0 RTL
+=============================================================================
+
+The testbench run ``test=l2_order`` is added by the patch ``eco/01-l2-order-test.patch``
+and run here on the RTL of release 1.0 (``make eco-bench`` with that patch alone). It
+commits three epochs of new lines at full rate (12 lines in the released epoch, then 10
+and 10 after a fence each) while the L2 model hands out one request credit per lane and
+returns each credit with the acknowledgment of its request, at the usual latency of 12
+cycles. Once every store has had 32 cycles to reach the tracker, a request may leave the
+L2 port only if no request of an older epoch is still waiting. The run then repeats the
+traffic with fifteen credits per lane, and measures for each round the cycles from the fence
+that opens the second epoch to the acknowledgment that completes the first, which the
+release of the second epoch follows in the next cycle.
+
+Result
+------
+
+The run fails on the 1.0 RTL. Its other ten runs pass.
+
+.. code-block:: text
+
+   test=l2_order  BENCH FAIL: 1 errors in test l2_order
+   ERROR cycle 494: 9 requests left ahead of an older epoch's, the first line 0x0004000018
+   (bank 0 set 6) of epoch +2 at cycle 240, with 15 requests of older epochs still waiting
+   cycle 363: fence at cycle 189, oldest epoch acknowledged at 363: 174 cycles
+   cycle 600: fence at cycle 581, oldest epoch acknowledged at 600: 19 cycles
+   FIGURE low_credit_release_delay_cycles 155
+
+.. list-table::
+   :header-rows: 1
+
+   * - request credits per lane
+     - fence to the last acknowledgment of the older epoch
+   * - 15
+     - 19 cycles
+   * - 1
+     - 174 cycles
+
+Cause
+-----
+
+The tracker's send stage takes one candidate from each of its four entry banks, and each
+bank and the stage itself choose in round-robin order, whatever the epoch. With one credit
+on each lane, every credit that a request of the two younger epochs takes delays the older
+epoch's remaining requests by one L2 round trip. Nine requests of the younger epochs left
+after the settling time while requests of an older epoch still waited, and the second epoch
+was released 155 cycles later than with ample credits. No store is lost or written out of
+order, so this costs performance only.
+
+The fix that follows is ``eco/02-l2-oldest-first.patch``, which makes the send stage take the
+oldest epoch's requests first.
