@@ -4,7 +4,8 @@ Design review
 Before design work the plan was reviewed against the requirements, and each
 fault was shown by a concrete failing case. Rows DR1 to DR13 are the findings
 of that review. Rows R1 to R4 come from a second reading of the plan against the
-interface specification. The plan and the specification carry every fix below.
+interface specification, and row R5 from the failing case behind the change of
+release 1.1. The plan and the specification carry every fix below.
 A covering run is named as the testbench runs it (``test=...``). The message
 model and the pipeline model are the two protocol models.
 
@@ -166,3 +167,15 @@ model and the pipeline model are the two protocol models.
      - the testbench's bank model, random bank stalls in ``test=random`` and
        ``test=hazards``
      - fix adopted
+   * - R5
+     - Three epochs of new lines wait in the tracker while the L2 returns one
+       request credit per lane. The banks and the lanes take requests in
+       round-robin order, so requests of the younger epochs take credits that
+       the released epoch's last requests need, and the next release comes 155
+       cycles later than with ample credits (run l2-order-01).
+     - performance
+     - Each bank offers its oldest epoch's requests first, the lanes take
+       offers by epoch age, and the last credit of a lane is kept for the
+       oldest waiting epoch (release 1.1).
+     - ``test=l2_order``
+     - fixed in 1.1

@@ -225,6 +225,23 @@ and the unit sends requests only after it has seen ``l2_agent_ready`` high. A
 lane holds at most 15 credits. A credit that would take a lane beyond 15 is
 dropped and sets ``ERROR.credit_overflow``.
 
+Requests leave oldest epoch first. Epochs rank by age from the oldest epoch in
+flight, that is opened and not yet retired, so a released epoch ranks ahead of
+every epoch that is not released. In each cycle the lanes take waiting requests
+of the oldest epoch that has one, and a lane spends its last credit only on such
+a request. While the L2 returns one credit per lane, no request of a younger
+epoch therefore leaves while a request of an older epoch has waited in the unit
+for two cycles or more. A lane that holds more than one credit also takes
+requests of younger epochs, so that ample credits keep both lanes busy. The
+order among the requests of one epoch is free. A request that a probe made the
+unit give up is sent again in the same order as a new one.
+
+Release of epoch *e* + 1 waits for the acknowledgments of every request of
+epoch *e*. With the order above, the requests of younger epochs cannot delay
+them: with *n* requests of epoch *e* waiting and one credit per lane, every
+returned credit goes to one of them, so they leave within about *n*/2 credit
+round trips, whatever the traffic of younger epochs behind them.
+
 Acknowledgments have no flow control: the unit accepts two in every cycle.
 An acknowledgment counts only if its entry is valid, is waiting for an
 acknowledgment, and belongs to the epoch given in the identifier. Any other

@@ -347,11 +347,22 @@ next bank with a free entry. A bank therefore takes at most one request per
 cycle. The offers use the state of the cycle in which they are made, so an
 offered bank may have no candidate left, and the request then waits.
 
-Each bank offers one request to the L2 per cycle: its queued entries in
-rotating order, or else the entry that it allocates in that cycle. A new entry
-thus goes to the L2 in its allocation cycle when its bank holds no queued
-entry. Two offering banks, in rotating order, take the request lanes that have
-credits. A lane holds at most 15 credits.
+Each bank offers one request to the L2 per cycle: one of its queued entries,
+or else the entry that it allocates in that cycle. A new entry thus goes to the
+L2 in its allocation cycle when its bank holds no queued entry. The queued
+entries of the oldest epoch that has one in the bank form the bank's class,
+and the bank offers them in rotating order. The class is found from the
+registers of the previous cycle, with the entry allocated in that cycle
+included, so that the search adds nothing to the send path. When the class has
+just been sent and the next is not yet known, the bank offers another queued
+entry without order for one cycle. The epochs rank by age from the oldest
+epoch in flight, which the epoch counters give.
+
+The two request lanes take the offers in order of their epoch's age, an offer
+without order last, and in rotating order among equals. A lane that holds one
+credit takes only an offer of the oldest epoch that any bank reports waiting,
+so the last credit of each lane is kept for it. A lane with more credits takes
+the next offer in order. A lane holds at most 15 credits.
 
 Epoch counters and release. Eight counters hold the number of queued and waiting
 entries of each epoch. In one cycle a counter takes up to four accepted

@@ -49,3 +49,40 @@ order, so this costs performance only.
 
 The fix that follows is ``eco/02-l2-oldest-first.patch``, which makes the send stage take the
 oldest epoch's requests first.
+
+After the fix
+-------------
+
+With both patches applied (``make eco-bench``), every one of the eleven runs passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 RTL
+     - with ``eco/02-l2-oldest-first.patch``
+   * - ``test=l2_order``
+     - fails, 9 requests ahead of an older epoch's
+     - passes
+   * - fence to the last acknowledgment, one credit per lane
+     - 174 cycles
+     - 94 cycles
+   * - the same with fifteen credits per lane
+     - 19 cycles
+     - 19 cycles
+   * - ``low_credit_release_delay_cycles``
+     - 155
+     - 75
+   * - ``commit_stores_per_kcycle``
+     - 2,000
+     - 2,000
+   * - ``new_line_stores_per_kcycle``
+     - 1,676
+     - 1,692
+   * - ``release_latency_cycles``
+     - 7
+     - 7
+
+The remaining 75 cycles are the cost of one credit per lane itself: the 12 requests
+of the released epoch need six credit round trips of about 16 cycles (12 cycles of L2
+latency, the credit's input register and count, and the request register).
