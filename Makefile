@@ -42,7 +42,8 @@ SIGNOFF_FLAGS ?=
 
 function: $(foreach level,$(LEVELS),function-$(level))
 
-function-%:
+# the configurations name the patched sources of release 1.1
+function-%: eco-source
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*.function
 
 # constraints and taps before routing: the slice on its placed DEF, the others on their netlists
@@ -50,6 +51,9 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 early-sdu_slice: $(PLACED_SLICE_DEF)
 	signoff run signoff/sdu_slice.toml -j $(SIGNOFF_CORES) --early $(PLACED_SLICE_DEF)
+
+early-sdu_tracker: eco-synth
+	signoff run signoff/sdu_tracker.toml -j $(SIGNOFF_CORES) --early $(ECO_TRACKER_NETLIST)
 
 early-%: build/synth/%/synth.v
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early build/synth/$*/synth.v
@@ -62,26 +66,28 @@ floorplan-check:
 $(foreach level,$(LEVELS),$(CURDIR)/build/synth/$(level)/synth.v): $(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v
 	@:
 
-# Every level from the sources to GDS, a whole sign-off run of each level in turn, the project's
-# own checks and the hand-off views. Every part runs, and any failure fails the target.
+# Every level of release 1.1 from the sources to GDS: release 1.0 laid out from its commit, then
+# the ECO. A whole sign-off run of each level follows in turn, then the project's own checks on
+# the layouts of 1.1, and the hand-off views. Every part runs, and any failure fails the target.
 OWN_CHECKS := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
-	flat-timing flat-selftest pin-order-selftest guards-selftest
+	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest
 
 signoff:
-	$(MAKE) synth equiv
-	$(MAKE) route-slice route-tracker views route-top views-top
+	$(MAKE) eco-layout
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=whole || { echo "FAIL handoff"; status=1; }; \
 	exit $$status
 
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.
-CI_STEPS := function-sdu_slice function-sdu_tracker function-sdu_top synth place-slice placed-equiv \
+CI_STEPS := eco-source function-sdu_slice function-sdu_tracker function-sdu_top synth eco-synth place-slice placed-equiv \
 	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest
 CI_JOBS ?= 4
 
+ci-function-sdu_slice ci-function-sdu_tracker ci-function-sdu_top ci-eco-synth: ci-eco-source
+ci-early-sdu_tracker: ci-eco-synth
 ci-place-slice: ci-synth
 ci-placed-equiv ci-early-sdu_slice ci-floorplan-check: ci-place-slice
 ci-early-sdu_tracker ci-early-sdu_top ci-guards-selftest: ci-synth

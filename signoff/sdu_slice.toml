@@ -1,10 +1,16 @@
 include = "signoff/sdu_slice.limits.toml"
-design = "designs/sdu_slice.json"
+design = "designs/sdu_slice_eco.json"
 
 [files]
-synth = "build/synth/sdu_slice/synth.v"
-def = "build/layout/sdu_slice/routed.def"
-gds = "build/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
+synth = "build/release-1.0/build/synth/sdu_slice/synth.v"
+def = "build/eco/layout/sdu_slice/routed.def"
+gds = "build/eco/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
+
+# release 1.1: the slice of 1.0, unchanged
+[frozen]
+start = "build/release-1.0/build/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.odb"
+keep = ["netlist", "placement", "pins", "outline"]
+reason = "release 1.1 changes only the tracker"
 
 [[mode]]
 name = "func"

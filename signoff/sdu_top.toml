@@ -1,10 +1,21 @@
 include = "signoff/sdu_top.limits.toml"
-design = "designs/sdu_top.json"
+design = "designs/sdu_top_eco.json"
 
 [files]
-synth = "build/synth/sdu_top/synth.v"
-def = "build/layout/sdu_top/routed.def"
-gds = "build/layout/sdu_top/results/asap7/sdu_top/base/6_final.gds"
+synth = "build/release-1.0/build/synth/sdu_top/synth.v"
+def = "build/eco/layout/sdu_top/routed.def"
+gds = "build/eco/layout/sdu_top/results/asap7/sdu_top/base/6_final.gds"
+
+# release 1.1: the routed top of 1.0 with the new tracker, repaired after routing only
+[frozen]
+start = "build/release-1.0/build/layout/sdu_top/results/asap7/sdu_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+reason = "the neighbours are laid out from the top's 1.0 pins, and only the tracker changes"
+
+# L2 requests oldest epoch first: the release delay that one request credit per lane costs
+[[goal]]
+figure = "bench_low_credit_release_delay_cycles"
+max = 80
 
 [[mode]]
 name = "func"
@@ -23,15 +34,15 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # routed partitions, with their abstracts, timing views and GDS
 [[macro]]
 name = "sdu_slice"
-lef = "build/layout/views/sdu_slice.lef"
-gds = "build/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
-lib = { slow = "build/layout/views/sdu_slice_ss.lib", typical = "build/layout/views/sdu_slice_tt.lib", fast = "build/layout/views/sdu_slice_ff.lib" }
+lef = "build/eco/layout/views/sdu_slice.lef"
+gds = "build/eco/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
+lib = { slow = "build/eco/layout/views/sdu_slice_ss.lib", typical = "build/eco/layout/views/sdu_slice_tt.lib", fast = "build/eco/layout/views/sdu_slice_ff.lib" }
 
 [[macro]]
 name = "sdu_tracker"
-lef = "build/layout/views/sdu_tracker.lef"
-gds = "build/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
-lib = { slow = "build/layout/views/sdu_tracker_ss.lib", typical = "build/layout/views/sdu_tracker_tt.lib", fast = "build/layout/views/sdu_tracker_ff.lib" }
+lef = "build/eco/layout/views/sdu_tracker.lef"
+gds = "build/eco/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
+lib = { slow = "build/eco/layout/views/sdu_tracker_ss.lib", typical = "build/eco/layout/views/sdu_tracker_tt.lib", fast = "build/eco/layout/views/sdu_tracker_ff.lib" }
 
 # crossings between clk and pclk, and the asynchronous reset pins
 [[crossing]]

@@ -1,10 +1,21 @@
 include = "signoff/sdu_tracker.limits.toml"
-design = "designs/sdu_tracker.json"
+design = "designs/sdu_tracker_eco.json"
 
 [files]
-synth = "build/synth/sdu_tracker/synth.v"
-def = "build/layout/sdu_tracker/routed/routed.def"
-gds = "build/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
+synth = "build/eco/synth/sdu_tracker/synth.v"
+def = "build/eco/layout/sdu_tracker/routed/routed.def"
+gds = "build/eco/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
+
+# release 1.1: laid out again from its new netlist inside the interface of 1.0
+[frozen]
+start = "build/release-1.0/build/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top and the neighbours are laid out from the tracker's 1.0 pins and outline"
+
+# L2 requests oldest epoch first: the release delay that one request credit per lane costs
+[[goal]]
+figure = "bench_low_credit_release_delay_cycles"
+max = 80
 
 [[mode]]
 name = "func"
