@@ -18,6 +18,14 @@ reachable in which every closed epoch has retired, every store has been written
 and no line buffer or pending-line entry is left. Any message or input that a
 state does not expect stops the run with an error.
 
+Neither model fixes the order of L2 requests. In both, the tracker may send any waiting
+request of any epoch in any state, so the order of release 1.1 (oldest epoch first, see the
+interface specification) is one of the orders that the models explore, and their safety
+results hold for it. Their liveness result is shown for the unconstrained order only; that
+oldest-first sending drains every epoch rests on the testbench, in which every run ends
+with the unit empty. The models were not run again for release 1.1, since neither its RTL
+change nor its order is in them.
+
 Message model
 -------------
 

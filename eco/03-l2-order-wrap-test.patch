@@ -68,7 +68,7 @@
      longint ample_wait;
      watchdog = 30000;
      quiet_models();
-@@ -2576,13 +2591,21 @@
+@@ -2576,13 +2591,24 @@
      power_on();
      l2.credit_on_ack = 1;
      step("L2 order: three epochs of new lines, one request credit per lane, credits back with the acks");
@@ -78,10 +78,13 @@
 +    // Eight epochs in flight from epoch 3, whose first line's acknowledgment the L2 holds until
 +    // every other request has left: epoch 3 stays the oldest, and the youngest epochs, 1 and 2,
 +    // have the most requests, so an order that misjudges the age of wrapped epoch numbers
-+    // sends them first.
-+    step($sformatf("L2 order: eight epochs of new lines from epoch %0d, the oldest held, one request credit per lane",
-+                   core.unit_epoch()));
-+    l2_order_round(1, '{2, 2, 2, 2, 2, 2, 8, 8}, 0, 1, wrap_wait);
++    // sends them first. The round leaves its last epoch open, and the next round takes the
++    // same traffic from it, epoch 2, so that the oldest epoch's index is 3 and then 2.
++    for (int round = 0; round < 2; round++) begin
++      step($sformatf("L2 order: eight epochs of new lines from epoch %0d, the oldest held, one request credit per lane",
++                     core.unit_epoch()));
++      l2_order_round(1, '{2, 2, 2, 2, 2, 2, 8, 8}, 0, 1, wrap_wait);
++    end
      l2.credit_on_ack = 0;
      l2.extra_credit[0] = 14;
      l2.extra_credit[1] = 14;

@@ -86,3 +86,35 @@ With both patches applied (``make eco-bench``), every one of the eleven runs pas
 The remaining 75 cycles are the cost of one credit per lane itself: the 12 requests
 of the released epoch need six credit round trips of about 16 cycles (12 cycles of L2
 latency, the credit's input register and count, and the request register).
+
+The rounds with wrapped epoch numbers
+-------------------------------------
+
+The sign-off mutant check on the patched tracker found a change that the run above did not
+catch: bit 1 of the oldest epoch's index, from which the send stage counts each offer's age,
+held at 0 in the chain that forms the index. The first round starts at epoch 0 and the oldest
+epoch of its contention is epoch 0 or 1, so that bit never mattered. The test patch
+``eco/03-l2-order-wrap-test.patch`` adds two rounds between the first and the last: each has
+eight epochs in flight (two lines each in six epochs, then eight lines each in the two
+youngest), with one credit per lane, while the L2 model holds the acknowledgment of the
+round's first line until every other request of the round has left. The first of them starts
+at epoch 3 and leaves its last epoch open, and the second continues from that epoch, 2, so
+the oldest epoch in flight is epoch 3 and then epoch 2, whose index differs from the two
+youngest epochs' in bit 1, and the youngest epochs have the most requests. The order check is
+the same as in the first round.
+
+On copies of the patched RTL with bit 1 held at 0 in the index as a whole, in what epochs 0
+to 2 give to it and in what epochs 0 to 3 give to it, ``test=l2_order`` fails:
+
+.. code-block:: text
+
+   whole index:  ERROR cycle 1017: 9 requests left ahead of an older epoch's, the first line
+                 0x000400003c (bank 0 set 15) of epoch +6 at cycle 654, with 4 requests of
+                 older epochs still waiting
+   epochs 0-2:   ERROR cycle 1542: 9 requests left ahead of an older epoch's, the first line
+                 0x0004000064 (bank 0 set 25) of epoch +6 at cycle 1179, with 4 requests of
+                 older epochs still waiting
+   epochs 0-3:   ERROR cycle 1017: (as for the whole index)
+
+and the patched RTL passes it, with the same figure of 75 cycles (the figure comes from the
+first and the last rounds only).
