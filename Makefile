@@ -68,9 +68,10 @@ $(foreach level,$(LEVELS),$(CURDIR)/build/synth/$(level)/synth.v): $(CURDIR)/bui
 
 # Every level of release 1.1 from the sources to GDS: release 1.0 laid out from its commit, then
 # the ECO. A whole sign-off run of each level follows in turn, then the project's own checks on
-# the layouts of 1.1, and the hand-off views. Every part runs, and any failure fails the target.
+# the layouts of 1.1, the hand-off views, and the list of hand-off files that differ from 1.0's.
+# Every part runs, and any failure fails the target.
 OWN_CHECKS := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
-	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest
+	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest handoff-diff-selftest
 
 signoff:
 	$(MAKE) eco-layout
@@ -78,12 +79,13 @@ signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=whole || { echo "FAIL handoff"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-changes || { echo "FAIL handoff-changes"; status=1; }; \
 	exit $$status
 
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.
 CI_STEPS := eco-source function-sdu_slice function-sdu_tracker function-sdu_top synth eco-synth place-slice placed-equiv \
-	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest
+	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest handoff-diff-selftest
 CI_JOBS ?= 4
 
 ci-function-sdu_slice ci-function-sdu_tracker ci-function-sdu_top ci-eco-synth: ci-eco-source

@@ -209,6 +209,9 @@ ECO_TECH_LEF := $(FLAT_PLATFORM)/lef/asap7_tech_1x_201209.lef
 compare_abstract = python3 flow/compare_abstract.py --tech $(ECO_TECH_LEF) --new $(1) --old $(2)
 
 ECO_SAME_PAIRS = $(ECO_LAYOUT)/views/sdu_slice.lef=$(RELEASE_1_0_LAYOUT)/views/sdu_slice.lef \
+	$(ECO_LAYOUT)/sdu_slice/routed.def=$(RELEASE_1_0_SLICE)/routed.def \
+	$(ECO_LAYOUT)/sdu_slice/routed.v=$(RELEASE_1_0_SLICE)/routed.v \
+	$(ECO_SLICE_RESULTS)/6_final.gds=$(RELEASE_1_0_SLICE)/results/asap7/sdu_slice/base/6_final.gds \
 	$(ECO_LAYOUT)/views/sdu_top.lef=$(RELEASE_1_0_LAYOUT)/views/sdu_top.lef \
 	$(ECO_DIR)/pins=$(RELEASE_1_0)/build/pins
 
@@ -250,3 +253,17 @@ eco-views-selftest:
 	done; \
 	if [ $$status = 0 ]; then echo "eco-views-selftest: all four bad copies fail"; fi; \
 	exit $$status
+
+# The hand-off of release 1.0, built in its own checkout from its layouts with sign-off's
+# extraction, and the list of the files of 1.1's hand-off that differ from it
+# (flow/handoff_diff.py), in build/handoff-changes.txt.
+.PHONY: handoff-1.0-release handoff-changes handoff-diff-selftest
+handoff-1.0-release: release-1.0
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_0) handoff LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+handoff-changes: handoff-1.0-release
+	test -d build/handoff
+	python3 flow/handoff_diff.py --new build/handoff --old $(RELEASE_1_0)/build/handoff --out build/handoff-changes.txt
+
+handoff-diff-selftest:
+	python3 tests/cases/handoff_diff/selftest.py

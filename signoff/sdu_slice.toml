@@ -7,8 +7,10 @@ def = "build/eco/layout/sdu_slice/routed.def"
 gds = "build/eco/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
 
 # release 1.1: the slice of 1.0, unchanged
+# The start is 1.0's routed DEF, since sign-off's OpenROAD reads no database of the
+# flow's newer schema.
 [frozen]
-start = "build/release-1.0/build/layout/sdu_slice/results/asap7/sdu_slice/base/6_final.odb"
+start = "build/release-1.0/build/layout/sdu_slice/routed.def"
 keep = ["netlist", "placement", "pins", "outline"]
 reason = "release 1.1 changes only the tracker"
 

@@ -7,8 +7,10 @@ def = "build/eco/layout/sdu_top/routed.def"
 gds = "build/eco/layout/sdu_top/results/asap7/sdu_top/base/6_final.gds"
 
 # release 1.1: the routed top of 1.0 with the new tracker, repaired after routing only
+# The start is 1.0's routed DEF, since sign-off's OpenROAD reads no database of the
+# flow's newer schema.
 [frozen]
-start = "build/release-1.0/build/layout/sdu_top/results/asap7/sdu_top/base/6_final.odb"
+start = "build/release-1.0/build/layout/sdu_top/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 reason = "the neighbours are laid out from the top's 1.0 pins, and only the tracker changes"
 

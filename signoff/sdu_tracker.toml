@@ -7,8 +7,10 @@ def = "build/eco/layout/sdu_tracker/routed/routed.def"
 gds = "build/eco/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
 
 # release 1.1: laid out again from its new netlist inside the interface of 1.0
+# The start is 1.0's routed DEF, since sign-off's OpenROAD reads no database of the
+# flow's newer schema.
 [frozen]
-start = "build/release-1.0/build/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.odb"
+start = "build/release-1.0/build/layout/sdu_tracker/routed/routed.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top and the neighbours are laid out from the tracker's 1.0 pins and outline"
 
