@@ -193,7 +193,9 @@ ECO_CHECK_VARS = FOURSTATE_ROOT=$(ECO_SRC) \
 
 # The top and the neighbours are laid out from the abstracts of the partitions and the top and
 # from the top's pin orders. The slice's and the top's abstracts and the top's pin orders of 1.1
-# must be those of 1.0 byte for byte. The tracker's abstract must have the same pins and the
+# must be those of 1.0 byte for byte. So must the slice's DEF, netlist and GDS and the top's DEF
+# and netlist, which stand in for sign-off's frozen check at those levels while they equal 1.0's
+# (sign-off stops that check on a start equal to the final layout). The tracker's abstract must have the same pins and the
 # same obstructions on every routing and cut layer (flow/compare_abstract.py); its implant
 # shapes follow its new cells. $(1) lists pairs of files or folders, the one of 1.1 first.
 define same_files
@@ -213,7 +215,9 @@ ECO_SAME_PAIRS = $(ECO_LAYOUT)/views/sdu_slice.lef=$(RELEASE_1_0_LAYOUT)/views/s
 	$(ECO_LAYOUT)/sdu_slice/routed.v=$(RELEASE_1_0_SLICE)/routed.v \
 	$(ECO_SLICE_RESULTS)/6_final.gds=$(RELEASE_1_0_SLICE)/results/asap7/sdu_slice/base/6_final.gds \
 	$(ECO_LAYOUT)/views/sdu_top.lef=$(RELEASE_1_0_LAYOUT)/views/sdu_top.lef \
-	$(ECO_DIR)/pins=$(RELEASE_1_0)/build/pins
+	$(ECO_DIR)/pins=$(RELEASE_1_0)/build/pins \
+	$(ECO_TOP)/routed.def=$(RELEASE_1_0_LAYOUT)/sdu_top/routed.def \
+	$(ECO_TOP)/routed.v=$(RELEASE_1_0_LAYOUT)/sdu_top/routed.v
 
 .PHONY: eco-views eco-views-selftest
 eco-views: eco-views-top
@@ -267,3 +271,21 @@ handoff-changes: handoff-1.0-release
 
 handoff-diff-selftest:
 	python3 tests/cases/handoff_diff/selftest.py
+
+# one of the own checks on the layouts and sources of release 1.1, as make signoff runs it:
+#   make eco-check-targets
+eco-check-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# the tracker's epoch-count loop on the routed tracker of 1.1 and of 1.0 (flow/scripts/report_loop.tcl)
+ECO_LOOP_SCRIPT := $(LAYOUT)/scripts/report_loop.tcl
+loop_report = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT)/tracker/route.mk WORK_HOME=$(1)/sdu_tracker FLOW_VARIANT=routed \
+	NUM_CORES=$(LAYOUT_THREADS) CORNERS='slow fast' run RUN_SCRIPT=$(ECO_LOOP_SCRIPT) RUN_LOG_NAME_STEM=epoch_loop
+
+.PHONY: eco-loop-report
+eco-loop-report:
+	$(call loop_report,$(ECO_LAYOUT))
+	$(call loop_report,$(RELEASE_1_0_LAYOUT))
+	head -3 $(ECO_LAYOUT)/sdu_tracker/reports/asap7/sdu_tracker/routed/epoch_loop.rpt
+	head -3 $(RELEASE_1_0_LAYOUT)/sdu_tracker/reports/asap7/sdu_tracker/routed/epoch_loop.rpt
