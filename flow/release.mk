@@ -108,7 +108,8 @@ eco_top_inputs = $(addprefix $(ECO_LAYOUT)/views/,sdu_slice.lef sdu_slice_ss.lib
 	$(RELEASE_1_0_TOP_RESULTS)/5_route.odb $(RELEASE_1_0_TOP_RESULTS)/5_route.sdc \
 	$(LAYOUT)/scripts/eco.tcl $(LAYOUT)/top/config.mk $(LAYOUT)/common.mk $(LAYOUT)/outline.mk
 
-$(ECO_TOP)/routed.def: $(call commands,eco_top,$(eco_top)) $$(call content,$$(eco_top_inputs))
+# the stamp leaves the CPU pinning out, as the stages of a level do
+$(ECO_TOP)/routed.def: $(call commands,eco_top,$(subst taskset -c $(LAYOUT_CPUS) ,,$(eco_top))) $$(call content,$$(eco_top_inputs))
 	$(eco_top)
 
 eco-top: $(ECO_TOP)/routed.def

@@ -1,6 +1,7 @@
 name,figure,value
 sdu_slice,bench_commit_stores_per_kcycle,2000
-sdu_slice,bench_new_line_stores_per_kcycle,1676
+sdu_slice,bench_low_credit_release_delay_cycles,75
+sdu_slice,bench_new_line_stores_per_kcycle,1692
 sdu_slice,bench_release_latency_cycles,7
 sdu_slice,cell_area_um2,4666.42
 sdu_slice,core_area_um2,10487.1
@@ -15,7 +16,8 @@ sdu_slice,synth_cells,22468
 sdu_slice,timed_endpoints,30885
 sdu_slice,wire_length_um,188024
 sdu_top,bench_commit_stores_per_kcycle,2000
-sdu_top,bench_new_line_stores_per_kcycle,1676
+sdu_top,bench_low_credit_release_delay_cycles,75
+sdu_top,bench_new_line_stores_per_kcycle,1692
 sdu_top,bench_release_latency_cycles,7
 sdu_top,cell_area_um2,2385.94
 sdu_top,core_area_um2,61524.4
@@ -26,22 +28,23 @@ sdu_top,hold_slack_ns,0.008569
 sdu_top,max_delays_ns,11.25
 sdu_top,period_ns,1.25
 sdu_top,power_mw,142.247
-sdu_top,setup_slack_ns,0.158712
+sdu_top,setup_slack_ns,0.113137
 sdu_top,synth_cells,7081
 sdu_top,timed_endpoints,17497
 sdu_top,wire_length_um,247392
 sdu_tracker,bench_commit_stores_per_kcycle,2000
-sdu_tracker,bench_new_line_stores_per_kcycle,1676
+sdu_tracker,bench_low_credit_release_delay_cycles,75
+sdu_tracker,bench_new_line_stores_per_kcycle,1692
 sdu_tracker,bench_release_latency_cycles,7
-sdu_tracker,cell_area_um2,3317.02
+sdu_tracker,cell_area_um2,3519.45
 sdu_tracker,core_area_um2,6117.48
 sdu_tracker,die_area_um2,6117.48
 sdu_tracker,excepted_endpoints,0
 sdu_tracker,exceptions,4
-sdu_tracker,hold_slack_ns,0.005391
+sdu_tracker,hold_slack_ns,0.00602
 sdu_tracker,period_ns,1.25
-sdu_tracker,power_mw,2.93289
-sdu_tracker,setup_slack_ns,0.069926
-sdu_tracker,synth_cells,18621
-sdu_tracker,timed_endpoints,16999
-sdu_tracker,wire_length_um,161056
+sdu_tracker,power_mw,3.11566
+sdu_tracker,setup_slack_ns,0.038422
+sdu_tracker,synth_cells,20689
+sdu_tracker,timed_endpoints,17219
+sdu_tracker,wire_length_um,176511
