@@ -29,3 +29,14 @@ empty build folder, which gave the layouts of slice-12, tracker-08 and top-20 ag
 ``clean-02.rst`` records the release build of release 1.0: ``make signoff`` with the
 release bars from a fresh checkout of commit 867186e, which gave the same layouts and
 figures once more, and ``make handoff`` alone from a second fresh checkout.
+
+Release 1.1 is an ECO on release 1.0. ``l2-order-01.rst`` records the failing testbench run
+on the 1.0 RTL that is the reason for its RTL change, and the runs after the change.
+``eco-01.rst`` records its layout in the working checkout: the slice of 1.0 unchanged
+(slice-12), the tracker laid out again (tracker-09) and 1.0's routed top with the new
+tracker's views (top-21, which the post-route ECO left as top-20 was), with sign-off's frozen
+figures for each level. The rows of tracker-09 and top-21 give the sign-off slacks of the
+release build clean-03; tracker-09 counts its congestion as the entries of the global route's
+report after repair, and top-21 leaves the global-route columns empty, since the ECO did not
+route the top again. ``clean-03.rst`` records that release build: ``make signoff`` with
+the release bars from a fresh checkout of release 1.1's commit.

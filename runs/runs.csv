@@ -38,3 +38,5 @@ tracker-08,sdu_tracker,synthesis,routed,69.9,0.0,5.4,0.0,37.7,20,0,3317.0,slice-
 top-18,sdu_top,synthesis,routed,130.7,0.0,9.8,0.0,,,0,,top-18.rst
 top-19,sdu_top,synthesis,routed,116.5,0.0,8.3,0.0,,,0,,top-18.rst
 top-20,sdu_top,synthesis,routed,158.7,0.0,8.6,0.0,150.7,11,0,2385.9,top-18.rst
+tracker-09,sdu_tracker,synthesis,routed,38.4,0.0,6.0,0.0,19.0,22,0,3519.5,eco-01.rst
+top-21,sdu_top,synthesis,routed,113.1,0.0,8.6,0.0,,,0,2385.9,eco-01.rst
