@@ -27,7 +27,7 @@ sdu_top,exceptions,21
 sdu_top,hold_slack_ns,0.008569
 sdu_top,max_delays_ns,11.25
 sdu_top,period_ns,1.25
-sdu_top,power_mw,142.247
+sdu_top,power_mw,142.43
 sdu_top,setup_slack_ns,0.113137
 sdu_top,synth_cells,7081
 sdu_top,timed_endpoints,17497
