@@ -9,9 +9,78 @@ scan network on its south edge. The ports and the rules that hold at them are
 given in the interface specification. These notes give what the chip needs to
 place, connect, clock, reset, test and power the block.
 
-These notes describe release 1.0 (tag ``v1.0``), built from commit 867186e.
-Its release build clean-02 gave exactly the layouts of runs slice-12,
-tracker-08 and top-20, which the figures below name.
+These notes describe release 1.1, built from commit e6fe1b2 in the release
+build clean-03. Release 1.1 changes the tracker partition only, and keeps the block's
+outline, pins, abstract, pin files and budgets of release 1.0 (commit 867186e), whose
+routed top (top-20) it keeps as it is. The figures below name the run that made them: the
+slices are those of slice-12, the tracker is that of tracker-09, and the top's own layout
+is that of top-20, which the ECO run top-21 left unchanged. How to check out either
+release is told in Releases below.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release build
+     - check out with
+   * - 1.1
+     - e6fe1b274be4761f6cb0b07795df88ad366a7294
+     - clean-03
+     - ``git checkout e6fe1b2``
+   * - 1.0
+     - 867186e599598828d0ac3ebcaf434a2e4a9f3b18
+     - clean-02
+     - ``git checkout 867186e``
+
+A release is named by its commit, which every clone of the repository holds; a tag may
+not come with a clone. ``make signoff`` from a fresh checkout of a release's commit with an
+empty build folder builds that release's layouts and hand-off. In a checkout of 1.1,
+``make release-1.0`` also lays out 1.0 from its commit into ``build/release-1.0``, and
+``make handoff-1.0-release`` builds 1.0's hand-off there.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes the order in which the block asks the L2 for ownership. In 1.0 the
+tracker took its four entry banks' requests in round-robin order, whatever their epoch, so
+while the L2 returned few request credits, requests of younger epochs could take the
+credits that the oldest unreleased epoch needed, and its release waited one L2 round trip
+or more for each of them. In 1.1 the requests leave the L2 port oldest epoch first:
+epochs rank by age from the oldest epoch in flight, requests of one epoch leave in
+round-robin order among the banks, and a lane spends its last credit only on a request of
+the oldest epoch that has one waiting. The interface specification gives the order and
+what it bounds. With one request credit per lane, the oldest epoch's release comes 75
+cycles after the release with ample credits, against 155 cycles in 1.0 (testbench
+``test=l2_order``); with ample credits nothing changes.
+
+For the chip, that is the whole change:
+
+* The ports, their protocols and the rules of the interface specification are those of
+  1.0, but for the order of L2 requests. No rule of the L2 port depends on that order, so
+  an L2 agent built for 1.0 serves 1.1 unchanged.
+* The block's outline, pins, pin files, abstract (``sdu_top.lef``) and budgets are those
+  of 1.0 byte for byte, so no neighbour of the block needs to redo anything.
+* The top's own placement, routing and clock tree are those of 1.0: the post-route ECO on
+  1.0's routed top with the new tracker's views found nothing to repair, and the top's DEF
+  and netlist are those of 1.0.
+* The tracker partition inside the block is new: synthesized again (20,689 cells against
+  18,621) and laid out again inside its 1.0 outline, with the same pins, power grid and M6
+  bands, and an abstract with the same pins and routing obstructions.
+* The scan chain through the tracker (chain 2, ``scan_in[2]`` to ``scan_out[2]``) holds
+  4,052 registers instead of 3,997, and so delivers its pattern true instead of inverted
+  (see Scan). The chip's test program must take the new length; the other six chains are
+  those of 1.0.
+* Timing, power and the views that depend on the tracker change: the block's GDS, its
+  timing views, the flat timing and the tracker's own hand-off files. The list of hand-off
+  files that differ from 1.0's, and why, is in Hand-off files below.
+
+Targets that 1.0 met and 1.1 meets again: release latency of 7 cycles on the routed
+netlists of all levels together (at most 8), 2,000 stores per 1,000 cycles in the workload,
+and 1,692 stores per 1,000 cycles with one store per line (1,676 in 1.0).
 
 Outline and orientation
 -----------------------
@@ -552,7 +621,9 @@ that reads them balances the pin by it.
 
 top-20 is the routed top built on the partitions of slice-12 and tracker-08,
 whose own trees add the following mean arrival at their registers, counted
-from their clock pins.
+from their clock pins. Release 1.1 keeps the top's tree of top-20 and replaces
+the tracker by tracker-09, whose tree adds 8.3 ps more at SS; sign-off of the
+top (top-21) holds every level's port registers within its bound with it.
 
 .. list-table:: Partition insertion, ps
    :header-rows: 1
@@ -567,7 +638,12 @@ from their clock pins.
      - 149.5
      - 123.6
      - sign-off of slice-12
-   * - ``sdu_tracker``
+   * - ``sdu_tracker``, release 1.1
+     - 187.5
+     - 141.7
+     - 116.8
+     - sign-off of tracker-09
+   * - ``sdu_tracker``, release 1.0
      - 179.2
      - 134.2
      - 109.7
@@ -675,12 +751,13 @@ its old value until at least 8 ps (the hold uncertainty) after the mean
 arrival at FF. The neighbour's hold time, and any offset between its clock and
 the block's mean, are left to the neighbour and the chip's clock tree.
 
-The margins at the pins are small. The last whole sign-off of the top (top-20)
-met hold at FF by 8.6 ps, near the flow's 8 ps margin, and that of the tracker
-(tracker-08) by 5.4 ps on ``l2_ack_id[13]``, an input with no hold budget at
-the mean arrival. Flat timing of the assembled block (flat-02, on slice-12,
-tracker-08 and top-20) found 7.2 ps at worst, on a scan link inside the
-tracker. In flat-01, on slice-11, tracker-07 and top-17, the commit inputs
+The margins at the pins are small. The whole sign-off of the top in release 1.1
+(top-21, in clean-03) met hold at FF by 8.6 ps, as top-20 did, near the flow's 8 ps
+margin, and that of the tracker (tracker-09) by 6.0 ps on a scan link inside it
+(tracker-08 of 1.0: 5.4 ps on ``l2_ack_id[13]``, an input with no hold budget at the
+mean arrival). Flat timing of the assembled block of release 1.1 (in clean-03, on
+slice-12, tracker-09 and top-21) found 6.0 ps at worst, on that scan link inside the
+tracker; in release 1.0 (flat-02, on slice-12, tracker-08 and top-20) it found 7.2 ps. In flat-01, on slice-11, tracker-07 and top-17, the commit inputs
 (``cmt_addr[29]``) had 1.8 ps, because the mean also counts the partitions'
 registers.
 
@@ -806,17 +883,20 @@ the partition and connected through the top.
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
      - ``u_tracker``
-     - 3,997
+     - 4,052 (3,997 in release 1.0)
    * - 3 to 6
      - ``scan_in[3]`` to ``scan_in[6]``, ``scan_out[3]`` to ``scan_out[6]``
      - ``clk``
      - ``u_slice0`` to ``u_slice3``
      - 7,143 each
 
-The scan flop has only an inverted output, so a chain of odd length (chains 2
-to 6) delivers its pattern inverted at ``scan_out``. ``make scan`` shifted every
-chain through the routed netlists of slice-12, tracker-08 and top-20 at its
-full length.
+The scan flop has only an inverted output, so a chain of odd length (chains 3
+to 6, and chain 2 in release 1.0) delivers its pattern inverted at
+``scan_out``; chain 2 has an even length in release 1.1 and delivers its
+pattern true. ``make scan`` shifted every
+chain through the routed netlists of slice-12, tracker-09 and top-21 at its
+full length. The test program of the chip must take chain 2 at its length of
+release 1.1.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -882,7 +962,7 @@ chip's grid up to those pins.
    * - top
      - 2%
      - 1.77% (12.4 mV, at ``u_slice2``)
-     - top-20
+     - top-21 (the same in top-20)
    * - slice
      - 1%
      - 0.65%
@@ -890,14 +970,15 @@ chip's grid up to those pins.
    * - tracker
      - 1%
      - 0.20%
-     - tracker-08
+     - tracker-09 (the same in tracker-08)
 
 Added at their worst points, the drops of top-20 and slice-12 come to 2.42%,
 so a drop of up to 0.58% in the chip's grid up to the M9 pins still keeps every
-cell within 3%. Sign-off of top-20 estimates the block's power at 142.2 mW with
-the activity of the sustained workload. The clean build clean-01 and the release build
-clean-02 of release 1.0 (``make signoff`` from a fresh checkout) gave exactly
-the layouts of slice-12, tracker-08 and top-20, with the same figures.
+cell within 3%. Sign-off of top-21 in the release build clean-03 estimates the
+block's power at 142.4 mW with the activity of the sustained workload (142.2 mW for
+top-20 in release 1.0). The clean build clean-01 and the release build clean-02 of
+release 1.0 (``make signoff`` from a fresh checkout) gave exactly the layouts of
+slice-12, tracker-08 and top-20, with the same figures.
 
 Blockages and shared routing
 ----------------------------
@@ -933,10 +1014,10 @@ M6 in these bands.
      - 6
      - 33
      - 198 of 591 (33.5%)
-     - tracker-08
+     - tracker-09 (the same in tracker-08)
 
 No partition M6 shape lies inside a band, and the nearest lies 0.096 um from
-one (slice-12 and tracker-08). The targets check does not test whether the
+one (slice-12 and tracker-09). The targets check does not test whether the
 top's own M6 over a partition stays inside the bands.
 
 What the results rest on
@@ -957,7 +1038,8 @@ The block's results carry these limits:
 * The top is timed, routed and checked on the partitions' abstracts and timing
   views. Its LVS traces the partitions to their pins and not inside, and each
   partition is checked in its own sign-off. Flat timing across the levels
-  (flat-02) was run on slice-12, tracker-08 and top-20.
+  was run on slice-12, tracker-09 and top-21 in clean-03 (and on slice-12,
+  tracker-08 and top-20 in flat-02 for release 1.0).
 * The DRC deck ran on a sample of windows, 130 of the top's 648 in top-20,
   which the run draws at random. Markers in the rules that stock blocks also
   break are not judged.
@@ -972,7 +1054,7 @@ The block's results carry these limits:
   are constrained, and no capture cycle (``scan_mode`` high, ``scan_en`` low)
   is timed or simulated.
 * Hold at FF is met by no more than about the flow's 8 ps margin at every
-  level (7.3 ps in slice-12, 5.4 ps in tracker-08, 8.6 ps in top-20).
+  level (7.3 ps in slice-12, 6.0 ps in tracker-09, 8.6 ps in top-21).
 * The bound of 62.5 ps on the clock offset between levels is the project's
   own, since the specification gives none.
 
@@ -1015,9 +1097,54 @@ inside it.
    * - ``budgets.rst``
      - the partition port budgets
 
-``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. Built alone from a
-fresh checkout of release 1.0, ``make handoff`` took 40 minutes and wrote the
-same files as the release build, but for the dates in the GDS and SPEF headers
-(run clean-02). The flat timing
-reports and their checks are described in Flat timing, and the budgets in
-Partition port budgets.
+``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. In release 1.0, built alone
+from a fresh checkout, ``make handoff`` took 40 minutes and wrote the same files as the
+release build, but for the dates in the GDS and SPEF headers (run clean-02). The flat timing
+reports and their checks are described in Flat timing, and the budgets in Partition port
+budgets.
+
+Hand-off files that differ from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-changes`` builds 1.0's hand-off in ``build/release-1.0`` from 1.0's
+layouts and compares every file of 1.1's with it (``flow/handoff_diff.py``, written to
+``build/handoff-changes.txt``). In the release build clean-03, 20 files are the same byte for byte, 6 differ
+only in the dates of their headers and 42 differ; none is new or gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - files
+     - state
+     - why
+   * - ``sdu_top/sdu_top.lef``, ``sdu_top/sdu_top.v``, ``sdu_top/sdu_top_func.sdc``,
+       ``sdu_top/sdu_top_shift.sdc``, ``sdu_top/pins/``
+     - same
+     - the top's layout, netlist, constraints and pins are 1.0's
+   * - ``sdu_slice/``, but for its SPEF
+     - same
+     - the slice is 1.0's
+   * - ``sdu_top/sdu_top_*.spef``, ``sdu_slice/sdu_slice_*.spef``
+     - dates only
+     - extracted again from the same layouts
+   * - ``sdu_top/sdu_top.gds``
+     - differs
+     - it holds the new tracker's layout
+   * - ``sdu_top/sdu_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - differs
+     - the block's timing views include the paths through the new tracker
+   * - every file of ``sdu_tracker/``
+     - differs
+     - the tracker is new; its abstract has 1.0's pins and routing obstructions, and its
+       constraints have 1.0's delays, each given against another reference register
+   * - ``flat/``
+     - differs
+     - flat timing of the new assembly
+   * - ``budgets.rst``
+     - differs
+     - the same budget table; a sentence of its text names the release builds
+
+A neighbour of the block reads the top's abstract, pin files and constraints, which are
+1.0's, so no neighbour needs to redo its layout. The chip's timing takes the block's new
+timing views, and its test program the new length of scan chain 2.
