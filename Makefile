@@ -42,8 +42,7 @@ SIGNOFF_FLAGS ?=
 
 function: $(foreach level,$(LEVELS),function-$(level))
 
-# the configurations name the patched sources of release 1.1
-function-%: eco-source
+function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*.function
 
 # constraints and taps before routing: the slice on its placed DEF, the others on their netlists
@@ -84,11 +83,10 @@ signoff:
 
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.
-CI_STEPS := eco-source function-sdu_slice function-sdu_tracker function-sdu_top synth eco-synth place-slice placed-equiv \
+CI_STEPS := function-sdu_slice function-sdu_tracker function-sdu_top synth eco-synth place-slice placed-equiv \
 	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest handoff-diff-selftest
 CI_JOBS ?= 4
 
-ci-function-sdu_slice ci-function-sdu_tracker ci-function-sdu_top ci-eco-synth: ci-eco-source
 ci-early-sdu_tracker: ci-eco-synth
 ci-place-slice: ci-synth
 ci-placed-equiv ci-early-sdu_slice ci-floorplan-check: ci-place-slice

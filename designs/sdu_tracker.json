@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=resets",
       "+test=hazards",
-      "+test=model"
+      "+test=model",
+      "+test=l2_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,31 +1,7 @@
-# Release 1.1 is an ECO on release 1.0. The RTL and testbench of 1.0 stay in rtl/ and tb/,
-# and the changes since are patches in eco/, applied in name order to a copy.
+# Release 1.1 was made as an ECO on release 1.0: the slice and the top of 1.0 kept, the tracker
+# synthesized and laid out again in its 1.0 outline. rtl/ and tb/ hold 1.1's sources.
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-define eco_source
-rm -rf $(ECO_SRC)
-mkdir -p $(ECO_SRC)
-cp -r rtl tb $(ECO_SRC)/
-for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-touch $(ECO_SRC)/applied.done
-endef
-
-$(ECO_SRC)/applied.done: $(call commands,eco_source,$(eco_source)) $(call content,$(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.v))
-	$(eco_source)
-
-.PHONY: eco-source eco-bench
-eco-source: $(ECO_SRC)/applied.done
-
-# the testbench on the patched sources, with the runs that the patches add
-ECO_BENCH_RUNS := $(BENCH_RUNS) test=l2_order
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(eval("json.load(open(sys.argv[1]))" + sys.argv[2])))' $(1) '$(2)')
-
-eco-bench: eco-source
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/bench BENCH_RUNS="$(ECO_BENCH_RUNS)" \
-		BENCH_RTL="$(call design_list,designs/sdu_top_eco.json,["files"]) rtl/models/fakeregfile_64x64.sv" \
-		BENCH_FILES="$(call design_list,designs/sdu_top_eco.json,["bench"]["files"])"
 
 # Release 1.0 laid out again from its commit, in a checkout of its own under build/. Its
 # databases are the start of the ECO and of sign-off's frozen check.
@@ -45,14 +21,12 @@ release-1.0:
 		LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_0) pin-order PIN_ORDER_DEF=build/layout/sdu_top/routed.def PIN_ORDER_DIR=build/pins
 
-# the tracker synthesized from the patched RTL, and proved equal to it
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_TRACKER_NETLIST := $(CURDIR)/$(ECO_SYNTH)/sdu_tracker/synth.v
+# the tracker of 1.1 synthesized from rtl/, and proved equal to it
+ECO_TRACKER_NETLIST := $(CURDIR)/build/synth/sdu_tracker/synth.v
 
 .PHONY: eco-synth
-eco-synth: eco-source
-	$(MAKE) --no-print-directory $(ECO_SYNTH)/sdu_tracker/synth.v $(ECO_SYNTH)/sdu_tracker/equiv.pass \
-		SYNTH_DIR=$(ECO_SYNTH) SYNTH_DESIGN_sdu_tracker=designs/sdu_tracker_eco.json
+eco-synth:
+	$(MAKE) --no-print-directory build/synth/sdu_tracker/synth.v build/synth/sdu_tracker/equiv.pass
 
 # Release 1.1 laid out in build/eco/layout, in the folders that the views, checks and hand-off
 # of a layout read: the slice of 1.0 as it stands, the tracker laid out again from its new
@@ -179,11 +153,10 @@ handoff:
 	cp doc/budgets.rst build/handoff/budgets.rst
 
 # the project's own checks on the layouts and sources of release 1.1
-ECO_CHECK_VARS = FOURSTATE_ROOT=$(ECO_SRC) \
+ECO_CHECK_VARS = \
 	FOURSTATE_NETLISTS="$(ECO_TOP)/routed.v $(ECO_LAYOUT)/sdu_slice/routed.v $(ECO_LAYOUT)/sdu_tracker/routed/routed.v" \
 	NETSIM_TOP_NETLIST=$(ECO_TOP)/routed.v NETSIM_SLICE_NETLIST=$(ECO_LAYOUT)/sdu_slice/routed.v \
 	NETSIM_TRACKER_NETLIST=$(ECO_LAYOUT)/sdu_tracker/routed/routed.v \
-	BENCH_FILES="$(call design_list,designs/sdu_top_eco.json,["bench"]["files"])" \
 	TARGETS_SLICE_DEF=$(ECO_LAYOUT)/sdu_slice/routed.def TARGETS_SLICE_NETLIST=$(ECO_LAYOUT)/sdu_slice/routed.v \
 	TARGETS_TRACKER_DEF=$(ECO_LAYOUT)/sdu_tracker/routed/routed.def \
 	TARGETS_TRACKER_NETLIST=$(ECO_LAYOUT)/sdu_tracker/routed/routed.v \

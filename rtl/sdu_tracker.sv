@@ -133,6 +133,7 @@ module sdu_tracker
 
   // acceptance and bank offers
   logic [EPOCHS-1:0]                        released_mask;
+  logic [EPOCHS-1:0]                        oldest_mask;
   logic [BANKS-1:0]                         candidate_valid;
   logic [BANKS-1:0]                         free_any;
   logic [BANKS-1:0][BANK_COUNT_WIDTH-1:0]   bank_unreleased;
@@ -206,6 +207,9 @@ module sdu_tracker
 
   // pending-line banks
   logic [BANKS-1:0]                         send_ready;
+  logic [BANKS-1:0]                         send_ordered;
+  logic [BANKS-1:0]                         wait_valid;
+  logic [BANKS-1:0][EPOCH_WIDTH-1:0]        wait_epoch;
   logic [BANKS-1:0]                         send_confirm;
   logic [BANKS-1:0][BANK_INDEX_WIDTH-1:0]   send_index;
   logic [BANKS-1:0][EPOCH_WIDTH-1:0]        send_epoch;
@@ -231,6 +235,7 @@ module sdu_tracker
       .rst_n(reset_n),
       .scan_mode(scan_mode),
       .released(released_mask),
+      .oldest(oldest_mask),
       .write_enable(bank_write[bank]),
       .write_epoch(write_epoch[bank]),
       .write_buffer(write_buffer[bank]),
@@ -239,6 +244,9 @@ module sdu_tracker
       .free_any(free_any[bank]),
       .write_expected(bank_expected[bank]),
       .send_ready(send_ready[bank]),
+      .send_ordered(send_ordered[bank]),
+      .wait_valid(wait_valid[bank]),
+      .wait_epoch(wait_epoch[bank]),
       .send_confirm(send_confirm[bank]),
       .send_index(send_index[bank]),
       .send_epoch(send_epoch[bank]),
@@ -317,7 +325,8 @@ module sdu_tracker
     .close(head_close),
     .drained(drained_q),
     .released(released_mask),
-    .retired(retired)
+    .retired(retired),
+    .oldest(oldest_mask)
   );
 
   assign released = released_mask;
@@ -334,7 +343,11 @@ module sdu_tracker
     .rst_n(reset_n),
     .scan_mode(scan_mode),
     .agent_seen(agent_seen_q),
+    .oldest(oldest_mask),
     .bank_ready(send_ready),
+    .bank_ordered(send_ordered),
+    .bank_wait_valid(wait_valid),
+    .bank_wait_epoch(wait_epoch),
     .bank_confirm(send_confirm),
     .bank_index(send_index),
     .bank_epoch(send_epoch),

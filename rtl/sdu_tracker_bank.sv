@@ -7,6 +7,7 @@ module sdu_tracker_bank
   input  logic                                 rst_n,
   input  logic                                 scan_mode,
   input  logic [EPOCHS-1:0]                    released,
+  input  logic [EPOCHS-1:0]                    oldest,
 
   // allocation of the candidate entry
   input  logic                                 write_enable,
@@ -19,6 +20,9 @@ module sdu_tracker_bank
   // request to the l2
   input  logic                                 write_expected,
   output logic                                 send_ready,
+  output logic                                 send_ordered,
+  output logic                                 wait_valid,
+  output logic [EPOCH_WIDTH-1:0]               wait_epoch,
   output logic                                 send_confirm,
   output logic [$clog2(ENTRIES)-1:0]           send_index,
   output logic [EPOCH_WIDTH-1:0]               send_epoch,
@@ -64,6 +68,9 @@ module sdu_tracker_bank
   logic [ENTRIES-1:0]        holding_q;
   logic [ENTRIES-1:0]        candidate_q;
   logic [ENTRIES-1:1]        send_mask_q;
+  logic [ENTRIES-1:0]        class_q;
+  logic                      class_valid_q;
+  logic [EPOCH_WIDTH-1:0]    class_epoch_q;
 
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] to_send;
@@ -114,26 +121,93 @@ module sdu_tracker_bank
   assign free_any = |(free | done);
   assign allocate = write_enable ? candidate_q : '0;
 
-  // round-robin pick of a waiting request, else the entry allocated in this cycle
+  // Waiting requests of the oldest epoch with one in this bank form its class, which is
+  // found from the registers of the cycle before, so that the search stays off the send
+  // path. An entry allocated in that cycle joins the class, and one sent in it drops out.
+  function automatic logic [EPOCHS-1:0] rotate_down(input logic [EPOCHS-1:0] vector, input logic [EPOCHS-1:0] start);
+    logic [2*EPOCHS-1:0] doubled;
+    logic [EPOCHS-1:0] result;
+    doubled = {vector, vector};
+    result = '0;
+    for (int shift = 0; shift < EPOCHS; shift++) begin
+      result |= start[shift] ? doubled[shift +: EPOCHS] : '0;
+    end
+    return result;
+  endfunction
 
-  // a new entry is offered to the lanes before its acceptance is known and
-  // confirmed late, to keep the acceptance off the lane selection
+  function automatic logic [EPOCHS-1:0] rotate_up(input logic [EPOCHS-1:0] vector, input logic [EPOCHS-1:0] start);
+    logic [2*EPOCHS-1:0] doubled;
+    logic [EPOCHS-1:0] result;
+    doubled = {vector, vector};
+    result = '0;
+    for (int shift = 0; shift < EPOCHS; shift++) begin
+      result |= start[shift] ? doubled[EPOCHS - shift +: EPOCHS] : '0;
+    end
+    return result;
+  endfunction
+
+  logic [ENTRIES-1:0] class_members;
+  logic [EPOCHS-1:0]  class_present;
+  logic [EPOCHS-1:0]  class_rotated;
+  logic [EPOCHS-1:0]  class_hot;
+  logic [ENTRIES-1:0] class_d;
+  logic [EPOCH_WIDTH-1:0] class_epoch_d;
+
+  assign class_members = to_send | (write_expected ? candidate_q : '0);
+
+  always_comb begin
+    class_present = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      class_present |= to_send[entry] ? epoch_hot[entry] : '0;
+    end
+    class_present |= write_expected ? (EPOCHS'(1) << write_epoch) : '0;
+  end
+
+  assign class_rotated = rotate_down(class_present, oldest);
+  assign class_hot = rotate_up(class_rotated & (~class_rotated + EPOCHS'(1)), oldest);
+
+  always_comb begin
+    class_epoch_d = '0;
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      class_epoch_d |= class_hot[epoch] ? EPOCH_WIDTH'(epoch) : '0;
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      class_d[entry] = to_send[entry] && |(epoch_hot[entry] & class_hot);
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      class_d[entry] |= write_expected && candidate_q[entry] && class_hot[write_epoch];
+    end
+  end
+
+  // Round-robin pick among the class, else the entry allocated in this cycle. A new entry is
+  // offered to the lanes before its acceptance is known and confirmed late, to keep the
+  // acceptance off the lane selection. When the class has just been sent, another waiting
+  // request is offered without order, which the lanes take only with credits to spare.
   logic               queued;
+  logic               class_waiting;
+  logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] after_last;
   logic [ENTRIES-1:1] above;
   logic [ENTRIES-1:0] queued_pick;
   logic [ENTRIES-1:0] send_pick;
 
   assign queued = |to_send;
-  assign after_last = to_send & {send_mask_q, 1'b0};
+  assign class_waiting = |(to_send & class_q);
+  assign eligible = class_waiting ? (to_send & class_q) : to_send;
+  assign after_last = eligible & {send_mask_q, 1'b0};
   for (genvar entry = 1; entry < ENTRIES; entry++) begin : g_above
     assign above[entry] = |send_pick[entry-1:0];
   end
-  assign queued_pick = (after_last != '0) ? lowest(after_last) : lowest(to_send);
+  assign queued_pick = (after_last != '0) ? lowest(after_last) : lowest(eligible);
   assign send_pick = queued ? queued_pick : candidate_q;
   assign send_ready = queued | write_expected;
   assign send_confirm = queued | write_enable;
   assign sent = (send_taken && send_confirm) ? send_pick : '0;
+
+  // the oldest epoch that waits here, for the lanes' order
+  assign send_ordered = queued ? class_waiting : 1'b1;
+  assign wait_valid = queued ? class_valid_q : write_expected;
+  assign wait_epoch = queued ? class_epoch_q : write_epoch;
 
   always_comb begin
     send_index = '0;
@@ -241,9 +315,15 @@ module sdu_tracker_bank
       holding_q <= '0;
       candidate_q <= '0;
       send_mask_q <= '0;
+      class_q <= '0;
+      class_valid_q <= 1'b0;
+      class_epoch_q <= '0;
     end else begin
       holding_q <= holding_next;
       candidate_q <= candidate_d;
+      class_q <= class_d;
+      class_valid_q <= |class_present;
+      class_epoch_q <= class_epoch_d;
       if (send_taken) begin
         send_mask_q <= above;
       end

@@ -16,7 +16,8 @@ module sdu_tracker_epochs
   input  logic [SLICES-1:0][EPOCHS-1:0]      drained,
 
   output logic [EPOCHS-1:0]                  released,
-  output logic [EPOCHS-1:0]                  retired
+  output logic [EPOCHS-1:0]                  retired,
+  output logic [EPOCHS-1:0]                  oldest
 );
 
   localparam int COUNT_WIDTH = PENDING_INDEX_WIDTH;
@@ -102,6 +103,8 @@ module sdu_tracker_epochs
       drained_d[slice] = (drained_q[slice] | drained[slice]) & ~retire;
     end
   end
+
+  assign oldest = oldest_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

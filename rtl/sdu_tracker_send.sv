@@ -8,9 +8,13 @@ module sdu_tracker_send
   input  logic                                           rst_n,
   input  logic                                           scan_mode,
   input  logic                                           agent_seen,
+  input  logic [EPOCHS-1:0]                              oldest,
 
   // one candidate request per bank
   input  logic [BANKS-1:0]                               bank_ready,
+  input  logic [BANKS-1:0]                               bank_ordered,
+  input  logic [BANKS-1:0]                               bank_wait_valid,
+  input  logic [BANKS-1:0][EPOCH_WIDTH-1:0]              bank_wait_epoch,
   input  logic [BANKS-1:0]                               bank_confirm,
   input  logic [BANKS-1:0][$clog2(BANK_ENTRIES)-1:0]     bank_index,
   input  logic [BANKS-1:0][EPOCH_WIDTH-1:0]              bank_epoch,
@@ -39,54 +43,87 @@ module sdu_tracker_send
     end
   end
 
-  // first two ready banks in round-robin order from start_q
-  function automatic logic [BANKS-1:0] rotate_down(input logic [BANKS-1:0] vector, input logic [BANKS-1:0] start);
-    logic [2*BANKS-1:0] doubled;
-    logic [BANKS-1:0] result;
-    doubled = {vector, vector};
-    result = '0;
-    for (int shift = 0; shift < BANKS; shift++) begin
-      if (start[shift]) begin
-        result = doubled[shift +: BANKS];
-      end
+  // Banks are ranked by the age of their offer's epoch, counted from the oldest epoch in
+  // flight, then in round-robin order from start_q. An offer without order ranks last.
+  logic [EPOCH_WIDTH-1:0]             oldest_index;
+  logic [BANKS-1:0][EPOCH_WIDTH:0]    rank;
+  logic [BANKS-1:0][EPOCH_WIDTH-1:0]  age;
+  logic [BANKS-1:0][BANKS-1:0]        ahead;
+  logic [BANKS-1:0]                   is_oldest;
+
+  always_comb begin
+    oldest_index = '0;
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      oldest_index |= oldest[epoch] ? EPOCH_WIDTH'(epoch) : '0;
     end
-    return result;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      age[bank] = bank_wait_epoch[bank] - oldest_index;
+      rank[bank] = bank_ordered[bank] ? {1'b0, age[bank]} : {1'b1, EPOCH_WIDTH'(0)};
+    end
+  end
+
+  function automatic int turn(input int bank, input logic [BANKS-1:0] start);
+    int first_bank;
+    first_bank = 0;
+    for (int index = 0; index < BANKS; index++) begin
+      first_bank = start[index] ? index : first_bank;
+    end
+    return (bank - first_bank + BANKS) % BANKS;
   endfunction
 
-  function automatic logic [BANKS-1:0] rotate_up(input logic [BANKS-1:0] vector, input logic [BANKS-1:0] start);
-    logic [2*BANKS-1:0] doubled;
-    logic [BANKS-1:0] result;
-    doubled = {vector, vector};
-    result = '0;
-    for (int shift = 0; shift < BANKS; shift++) begin
-      if (start[shift]) begin
-        result = doubled[BANKS - shift +: BANKS];
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      is_oldest[bank] = bank_ordered[bank];
+      for (int other = 0; other < BANKS; other++) begin
+        ahead[bank][other] = rank[bank] < rank[other]
+                             || (rank[bank] == rank[other] && turn(bank, start_q) < turn(other, start_q));
+        if (bank_wait_valid[other] && age[other] < age[bank]) begin
+          is_oldest[bank] = 1'b0;
+        end
       end
     end
-    return result;
-  endfunction
+  end
 
-  logic [BANKS-1:0] ready_rotated;
-  logic [BANKS-1:0] first_rotated;
-  logic [BANKS-1:0] second_rotated;
+  // first and second ready banks in that order
   logic [BANKS-1:0] first;
   logic [BANKS-1:0] second;
 
-  assign ready_rotated = rotate_down(bank_ready, start_q);
-  assign first_rotated = ready_rotated & (~ready_rotated + BANKS'(1));
-  assign second_rotated = (ready_rotated & ~first_rotated) & (~(ready_rotated & ~first_rotated) + BANKS'(1));
-  assign first = rotate_up(first_rotated, start_q);
-  assign second = rotate_up(second_rotated, start_q);
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      first[bank] = bank_ready[bank];
+      for (int other = 0; other < BANKS; other++) begin
+        if (other != bank && bank_ready[other] && !ahead[bank][other]) begin
+          first[bank] = 1'b0;
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      second[bank] = bank_ready[bank] && !first[bank];
+      for (int other = 0; other < BANKS; other++) begin
+        if (other != bank && bank_ready[other] && !first[other] && !ahead[bank][other]) begin
+          second[bank] = 1'b0;
+        end
+      end
+    end
+  end
 
-  // lane assignment by credit
+  // Lane assignment by credit. A lane's last credit is kept for the oldest waiting epoch,
+  // so that younger epochs cannot hold up its release while credits are few.
   logic [1:0]       lane_open;
+  logic [1:0]       lane_spare;
+  logic             first_lane0;
+  logic [BANKS-1:0] lane1_offer;
   logic [BANKS-1:0] lane_pick [2];
   logic [1:0]       lane_send;
 
   assign lane_open[0] = agent_seen && credit_q[0] != 4'd0;
   assign lane_open[1] = agent_seen && credit_q[1] != 4'd0;
-  assign lane_pick[0] = lane_open[0] ? first : '0;
-  assign lane_pick[1] = lane_open[1] ? (lane_open[0] ? second : first) : '0;
+  assign lane_spare[0] = credit_q[0] > 4'd1;
+  assign lane_spare[1] = credit_q[1] > 4'd1;
+  assign first_lane0 = lane_open[0] && (lane_spare[0] || |(first & is_oldest));
+  assign lane1_offer = first_lane0 ? second : first;
+  assign lane_pick[0] = first_lane0 ? first : '0;
+  assign lane_pick[1] = (lane_open[1] && (lane_spare[1] || |(lane1_offer & is_oldest))) ? lane1_offer : '0;
   assign lane_send[0] = |(lane_pick[0] & bank_confirm);
   assign lane_send[1] = |(lane_pick[1] & bank_confirm);
   assign bank_taken = lane_pick[0] | lane_pick[1];

@@ -1,5 +1,5 @@
 include = "signoff/sdu_slice.limits.toml"
-design = "designs/sdu_slice_eco.json"
+design = "designs/sdu_slice.json"
 
 [files]
 synth = "build/release-1.0/build/synth/sdu_slice/synth.v"

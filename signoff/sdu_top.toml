@@ -1,5 +1,5 @@
 include = "signoff/sdu_top.limits.toml"
-design = "designs/sdu_top_eco.json"
+design = "designs/sdu_top.json"
 
 [files]
 synth = "build/release-1.0/build/synth/sdu_top/synth.v"

@@ -1,5 +1,5 @@
 include = "signoff/sdu_tracker.limits.toml"
-design = "designs/sdu_tracker_eco.json"
+design = "designs/sdu_tracker.json"
 
 [files]
 synth = "build/eco/synth/sdu_tracker/synth.v"

@@ -12,7 +12,7 @@ BENCH_OPT ?= -O1
 
 # one run per entry, plusargs separated by commas
 BENCH_RUNS := test=workload test=new_line test=latency test=random,seed=1 test=random,seed=2 \
-              test=limits test=errors test=resets test=hazards test=model
+              test=limits test=errors test=resets test=hazards test=model test=l2_order
 
 .PHONY: bench bench-build
 

@@ -2205,6 +2205,69 @@ module sdu_tb;
     end
   endtask
 
+  // A slice reports an epoch drained once its close token is in and it holds no buffer of
+  // that epoch, whatever buffers of younger epochs it holds. With the epoch limit at 2, the
+  // older epoch's last buffer waits for its acknowledgment in the slice while the next epoch
+  // takes every other buffer, whose acknowledgments the L2 then holds. Once the older buffer
+  // is written, the older epoch must retire, so that a fence can open a third epoch. The
+  // older buffer sits in entry 0 in the first eight rounds and in entry 1 in the next eight,
+  // and each round starts three epochs after the last, so every buffer holds the next epoch
+  // while each epoch number drains.
+  task automatic case_retire_under_younger(int slice);
+    bit [39:0] first;
+    bit [39:0] older;
+    bit [39:0] younger [$];
+    longint received;
+    longint passed;
+    longint start;
+    step($sformatf("each epoch retires while the next one holds every other buffer of slice %0d unacknowledged", slice));
+    set_limit(REG_LIMIT_EPOCHS, LIMIT_EPOCHS_MIN);
+    for (int round = 0; round < 2 * EPOCHS; round++) begin
+      wait_idle();
+      if (round >= EPOCHS) begin
+        first = fresh_line(slice);
+        store(first, 0, 8'hff, 0);
+      end
+      older = fresh_line(slice);
+      l2.hold(older);
+      store(older, random.below(8), random_mask(), 0);
+      if (round >= EPOCHS) begin
+        start = cycle;
+        while (reference.pending_count(first) != 0) begin
+          tick(start, 2000, "the write of the line before the older one");
+        end
+      end
+      younger.delete();
+      for (int i = 0; i < LB_ENTRIES - 1; i++) begin
+        younger.push_back(fresh_line(slice));
+        l2.hold(younger[i]);
+        store(younger[i], random.below(8), random_mask(), i == 0);
+      end
+      wait_sent();
+      l2.release_line(older, cycle);
+      start = cycle;
+      while (reference.pending_count(older) != 0) begin
+        tick(start, 2000, "the write of the older epoch's last buffer");
+      end
+      settle(COMMIT_CREDITS);
+      received = core.credits_received;
+      fence_only();
+      settle(COMMIT_CREDITS);
+      passed = core.credits_received - received;
+      if (passed != 1) begin
+        sdu_tb_log::error($sformatf("round %0d: %0d slots left the commit buffer for the fence after epoch %0d, expected 1, with the older epoch written and the next one in every other buffer of slice %0d",
+                                    round, passed, (core.unit_epoch() + 6) % 8, slice));
+      end
+      foreach (younger[i]) begin
+        l2.release_line(younger[i], cycle);
+      end
+      wait_idle();
+      fence_only();
+    end
+    restore_limits();
+    wait_idle();
+  endtask
+
   task automatic test_hazards();
     watchdog = 80000;
     power_on();
@@ -2226,6 +2289,9 @@ module sdu_tb;
     case_pick_order();
     case_entry_reuse();
     case_unreleased_merge();
+    for (int slice = 0; slice < 4; slice++) begin
+      case_retire_under_younger(slice);
+    end
     finish_run();
   endtask
 
@@ -2472,6 +2538,149 @@ module sdu_tb;
     finish_run();
   endtask
 
+  // l2 request order with one request credit per lane
+
+  // Epochs of new lines are committed at full rate. A store reaches the
+  // tracker's entries well within ORDER_SETTLE_CYCLES of its commit, so from then
+  // on every request is waiting, and a request may leave only when no request of
+  // an older epoch is still waiting.
+  localparam int ORDER_SETTLE_CYCLES = 32;
+
+  task automatic l2_order_round(input bit check_order, input int counts [$], input bit close_last,
+                                input bit hold_oldest, output longint release_wait);
+    bit [39:0] lines [$];
+    int epochs [$];
+    longint fences_before;
+    longint fence_cycle;
+    longint commit_end;
+    longint settled;
+    longint completed;
+    longint start;
+    longint sent;
+    int late;
+    int violations;
+    string first;
+    wait_idle();
+    fences_before = core.fences;
+    for (int epoch = 0; epoch < counts.size(); epoch++) begin
+      for (int i = 0; i < counts[epoch]; i++) begin
+        lines.push_back(fresh_line(i % 4));
+        epochs.push_back(epoch);
+        if (hold_oldest && lines.size() == 1) begin
+          l2.hold(lines[0]);
+        end
+        store(lines[lines.size() - 1], i % 8, 8'hff, epoch != 0 && i == 0);
+      end
+    end
+    if (close_last) begin
+      fence_only();
+    end
+
+    // fence of the second epoch, end of the commits, last ack of the first epoch
+    fence_cycle = -1;
+    commit_end = -1;
+    start = cycle;
+    forever begin
+      completed = 0;
+      for (int i = 0; i < counts[0]; i++) begin
+        if (!l2.last_ack_cycle.exists(lines[i])) begin
+          completed = -1;
+          break;
+        end
+        if (l2.last_ack_cycle[lines[i]] > completed) begin
+          completed = l2.last_ack_cycle[lines[i]];
+        end
+      end
+      if (completed >= 0 && commit_end >= 0) begin
+        break;
+      end
+      // a held acknowledgment keeps the first epoch the oldest until every other request has left
+      if (hold_oldest && l2.hold_until[lines[0]] > cycle) begin
+        sent = 0;
+        foreach (lines[i]) begin
+          sent += (i != 0 && l2.request_cycle.exists(lines[i])) ? 1 : 0;
+        end
+        if (sent == lines.size() - 1) begin
+          l2.release_line(lines[0], cycle);
+        end
+      end
+      tick(start, 3000, "the acknowledgments of the oldest epoch");
+      if (fence_cycle < 0 && core.fences > fences_before) begin
+        fence_cycle = cycle;
+      end
+      if (commit_end < 0 && core.queue.size() == 0) begin
+        commit_end = cycle;
+      end
+    end
+    release_wait = completed - fence_cycle;
+    sdu_tb_log::note($sformatf("fence at cycle %0d, oldest epoch acknowledged at %0d: %0d cycles",
+                               fence_cycle, completed, release_wait));
+    wait_idle();
+
+    // every request that left after the settling time, against each older epoch
+    if (check_order) begin
+      settled = commit_end + ORDER_SETTLE_CYCLES;
+      violations = 0;
+      foreach (lines[j]) begin
+        sent = l2.request_cycle[lines[j]];
+        if (sent < settled) begin
+          continue;
+        end
+        late = 0;
+        foreach (lines[i]) begin
+          if (epochs[i] < epochs[j] && l2.request_cycle[lines[i]] > sent) begin
+            late++;
+          end
+        end
+        if (late != 0) begin
+          if (violations == 0) begin
+            first = $sformatf("%s of epoch +%0d at cycle %0d, with %0d requests of older epochs still waiting",
+                              sdu_tb_reference::line_text(lines[j]), epochs[j], sent, late);
+          end
+          violations++;
+        end
+      end
+      if (violations != 0) begin
+        sdu_tb_log::error($sformatf("%0d requests left ahead of an older epoch's, the first %s", violations, first));
+      end
+    end
+  endtask
+
+  task automatic test_l2_order();
+    longint low_wait;
+    longint wrap_wait;
+    longint ample_wait;
+    watchdog = 30000;
+    quiet_models();
+    l2.initial_credits[0] = 1;
+    l2.initial_credits[1] = 1;
+    power_on();
+    l2.credit_on_ack = 1;
+    step("L2 order: three epochs of new lines, one request credit per lane, credits back with the acks");
+    l2_order_round(1, '{12, 10, 10}, 1, 0, low_wait);
+
+    // Eight epochs in flight from epoch 3, whose first line's acknowledgment the L2 holds until
+    // every other request has left: epoch 3 stays the oldest, and the youngest epochs, 1 and 2,
+    // have the most requests, so an order that misjudges the age of wrapped epoch numbers
+    // sends them first. The round leaves its last epoch open, and the next round takes the
+    // same traffic from it, epoch 2, so that the oldest epoch's index is 3 and then 2.
+    for (int round = 0; round < 2; round++) begin
+      step($sformatf("L2 order: eight epochs of new lines from epoch %0d, the oldest held, one request credit per lane",
+                     core.unit_epoch()));
+      l2_order_round(1, '{2, 2, 2, 2, 2, 2, 8, 8}, 0, 1, wrap_wait);
+    end
+    l2.credit_on_ack = 0;
+    l2.extra_credit[0] = 14;
+    l2.extra_credit[1] = 14;
+    wait_cycles(40);
+    step("L2 order: the three epochs again with fifteen request credits per lane");
+    l2_order_round(0, '{12, 10, 10}, 1, 0, ample_wait);
+    sdu_tb_log::note($sformatf("release wait %0d cycles with one credit per lane, %0d with fifteen",
+                               low_wait, ample_wait));
+    $display("FIGURE low_credit_release_delay_cycles %0d", low_wait - ample_wait);
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2483,6 +2692,7 @@ module sdu_tb;
       "resets": test_resets();
       "hazards": test_hazards();
       "model": test_model();
+      "l2_order": test_l2_order();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         finish_fail();

@@ -84,6 +84,7 @@ class sdu_tb_l2;
   int slice_requests [4];
   longint line_requests [bit [39:0]];
   longint last_ack_cycle [bit [39:0]];
+  longint request_cycle [bit [39:0]];
   bit [39:0] last_response_line;
   longint last_response_cycle;
   int last_response_pending;
@@ -300,6 +301,7 @@ class sdu_tb_l2;
       request.due = cycle + latency - 1;
       requests.push_back(request);
       outstanding[request.id] = 1;
+      request_cycle[request.line] = cycle;
       if (trace) begin
         sdu_tb_log::note($sformatf("l2 request %0d.%0d lane %0d %s", request.id[8:6], request.id[5:0], lane,
                                    sdu_tb_reference::line_text(request.line)));

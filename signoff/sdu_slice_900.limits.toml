@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# clocks of the 900 MHz grade
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+# sram power assumed for ir drop
+[power.macro_mw]
+fakeregfile_64x64 = 1.5

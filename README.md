@@ -52,12 +52,15 @@ are named by their commits:
 In a checkout of 1.1, `make release-1.0` lays 1.0 out again from its commit in
 `build/release-1.0`, which is the start of the ECO and of the frozen checks.
 
-The RTL and testbench of release 1.0 stay in `rtl/` and `tb/` as they were frozen (commit
-85ac8c3). Release 1.1's changes are patches in `eco/`, applied in name order to a copy in
-`build/eco/src` by `make eco-source`: the failing testbench run first
-(`eco/01-l2-order-test.patch`, which fails on the 1.0 RTL, `runs/l2-order-01.rst`), then the
-RTL change (`eco/02-l2-oldest-first.patch`), then two testbench patches for mutants that had
-survived (`eco/03-l2-order-wrap-test.patch`, `eco/04-retire-under-younger-test.patch`).
+`rtl/` and `tb/` hold release 1.1's sources: release 1.0's with 1.1's change of the L2
+request order in the tracker and the three tests that came with it (`test=l2_order`, which
+failed on the 1.0 RTL, `runs/l2-order-01.rst`, and two cases for mutants that had survived:
+the wrapped epoch index of `test=l2_order` and an epoch that retires while the next one holds
+a slice's other buffers, in `test=hazards`). In the commits of 1.1 these stood as patches in
+`eco/` on 1.0's sources; the testbench is now locked as it is. Work towards release 2.0, the
+900 MHz grade in the same outline and pins (see the architecture's section on the 900 MHz
+grade), has begun on this tree; until it is signed off the tree's layout flow still builds
+1.1.
 Figures that rest on the SRAM's typical-only timing view are estimates. The sign-off deck
 judges a sample of the layout's windows, and the top's static drop is taken with the supply
 at its M9 pins.
@@ -71,7 +74,7 @@ All layout, sign-off and own-check figures come from the release build clean-03 
 e6fe1b2 (`runs/clean-03.rst`), whose layouts are those of slice-12 (1.0's
 slice), tracker-09 and top-21 (1.0's top-20, unchanged by the ECO); the picture above is
 drawn from 1.0's routed top, which the ECO left as it was. Testbench figures are on the RTL
-with the patches of `eco/` applied.
+of 1.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -142,7 +145,8 @@ Open:
   106 and tracker 13 and 105 change only order or timing that the specification leaves free;
   top 93 is a limit arriving early across the clock crossing, and top 92 (a bank's output
   reset clear) is not observable in simulation. Tracker 19 and top 30, which survived on the
-  way to 1.1, are caught by the test patches 03 and 04.
+  way to 1.1, are caught by the wrapped-epoch case of `test=l2_order` and the retire case of
+  `test=hazards`.
 - The locked cell limits of sign-off's size check (46,000, 40,000 and 22,000 cells) are twice
   the sizes that the requirements give for the slice, the tracker and the top (23,000, 20,000
   and 11,000; the top's planned size is now 7,100), so that check does not hold the levels to
@@ -154,20 +158,19 @@ The test command is
 
     make ci
 
-It applies the patches of `eco/` to a copy of the RTL and testbench (`make eco-source`) and
-runs the sign-off command's source checks (`lock`, `design`, `bench`, `coverage` and
-`mutants`) at each level on that copy, synthesis of 1.0's levels and of the patched tracker
-with its equivalence proof (`make eco-synth`), the flow of `sdu_slice` through placement, an
+It runs the sign-off command's source checks (`lock`, `design`, `bench`, `coverage` and
+`mutants`) at each level, synthesis of every level with its equivalence proof, the flow of `sdu_slice` through placement, an
 equivalence check of the placed slice against its RTL, the sign-off command's early checks
 at every level, the floorplan check (`flow/check_floorplan.py`), the constraint guards of the
 flow (`make guards-selftest`: the slice's flow must stop before global placement on a
 constraint that names nothing and on one that leaves endpoints unconstrained, both kept in
 `tests/cases/constraints`), the pin order check on bad DEFs (`make pin-order-selftest`) and
 the hand-off comparison on bad inputs (`make handoff-diff-selftest`). On a clean clone of
-e6fe1b2 with an empty home folder it took 15 minutes: 15 passed, 0 failed.
+e6fe1b2 with an empty home folder it took 15 minutes: 15 passed, 0 failed (with the patching
+step, since left out).
 
 `make signoff` builds release 1.1 from a fresh checkout: it lays out release 1.0 from its
-commit (`make release-1.0`), synthesizes the patched tracker, takes 1.0's slice, lays the
+commit (`make release-1.0`), synthesizes 1.1's tracker, takes 1.0's slice, lays the
 tracker out again and runs the post-route ECO on 1.0's routed top (`make eco-layout`), runs a
 whole sign-off of the slice, the tracker and the top in turn, then the project's own checks
 on the layouts of 1.1, builds the hand-off, and last lists the hand-off files that differ from
@@ -205,8 +208,7 @@ not when a date does.
 In the checkout of 1.1 the own checks run on the layouts of 1.1 as `make signoff` runs them
 with `make eco-check-NAME` (for example `make eco-check-targets`).
 
-Other targets: `make eco-bench` (the testbench runs on the patched sources; `make bench` runs
-them on 1.0's), `make model` (the protocol models), `make release-1.0`, `make eco-synth`,
+Other targets: `make bench` (the testbench runs, `test=l2_order` among them), `make model` (the protocol models), `make release-1.0`, `make eco-synth`,
 `make eco-layout`, `make eco-loop-report` (the tracker's epoch-count loop on the routed tracker
 of 1.1 and of 1.0), `make handoff-1.0-release` (1.0's hand-off in its checkout),
 `make handoff-changes`, and the targets of a level's layout as release 1.0 had them
@@ -224,7 +226,6 @@ tools named in `tools/README.rst`, which lists which tool runs each step.
 |---|---|
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `tb/` | the self-checking top-level testbench and its models |
-| `eco/` | release 1.1's patches to the RTL and testbench of 1.0, applied in name order |
 | `tests/` | scan shift and netlist latency benches, four-state bench, bad inputs of the own checks |
 | `proto/` | the protocol models |
 | `constraints/` | SDC of each level by mode |
