@@ -31,6 +31,7 @@ include tools/synth.mk
 -include flow/targets.mk
 -include flow/flat.mk
 -include flow/release.mk
+-include flow/grade.mk
 
 synth: build/synth/summary.txt
 

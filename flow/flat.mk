@@ -18,6 +18,12 @@ FLAT_UNANNOTATED_MAX ?= 10
 FLAT_THREADS ?= 4
 FLAT_JOBS ?= 2
 FLAT_DIR ?= build/flat
+# the top's constraints of each mode, the limits that bound the skew, and how many failing
+# setup endpoints to list with their paths (none unless asked)
+FLAT_SDC_func ?= constraints/sdu_top_func.sdc
+FLAT_SDC_shift ?= constraints/sdu_top_shift.sdc
+FLAT_LIMITS ?= signoff/sdu_top.limits.toml
+FLAT_PATH_LIST ?= 0
 
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
@@ -92,7 +98,7 @@ flat-session: $(call flat_registers,$(FLAT_SESSION_CORNER)) $(flat_estimate)
 	FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF_DIR)/$(FLAT_SESSION_CORNER).spef) \
 	FLAT_TRACKER_SPEF=$(abspath $(FLAT_TRACKER_SPEF_DIR)/$(FLAT_SESSION_CORNER).spef) \
 	FLAT_SLICES="$(FLAT_SLICES)" FLAT_TRACKER=$(FLAT_TRACKER) \
-	FLAT_SDC=$(CURDIR)/constraints/sdu_top_$(FLAT_SESSION_MODE).sdc \
+	FLAT_SDC=$(abspath $(FLAT_SDC_$(FLAT_SESSION_MODE))) FLAT_PATH_LIST=$(FLAT_PATH_LIST) \
 		sta -no_splash -exit $(FLAT_SESSION_OUT)/flat_timing.tcl > $(FLAT_SESSION_OUT)/session.log 2>&1; \
 	status=$$?; \
 	echo "flat timing: $(FLAT_SESSION_MODE) at $(FLAT_SESSION_CORNER) took $$(( $$(date +%s) - start )) s, exit $$status"; \
@@ -101,7 +107,7 @@ flat-session: $(call flat_registers,$(FLAT_SESSION_CORNER)) $(flat_estimate)
 
 # summary, skew against the top's bound, and the verdict
 flat-timing: flat-sessions
-	python3 flow/flat_summary.py --dir $(FLAT_DIR) --limits signoff/sdu_top.limits.toml \
+	python3 flow/flat_summary.py --dir $(FLAT_DIR) --limits $(FLAT_LIMITS) \
 		--partitions $(FLAT_SLICES) $(FLAT_TRACKER)
 
 flat-ports:

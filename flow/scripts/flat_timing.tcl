@@ -154,6 +154,13 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $out/setup_ends.rpt
 report_checks -path_delay min -group_path_count 100 -format end -digits 1 > $out/hold_ends.rpt
 
+# the worst path to each failing setup endpoint, when asked for
+if {[info exists ::env(FLAT_PATH_LIST)] && $::env(FLAT_PATH_LIST) > 0} {
+  step "failing setup paths"
+  source $root/flow/scripts/path_list.tcl
+  puts "flat timing: [path_list_write $out/setup_paths.tsv $::env(FLAT_PATH_LIST)] failing setup endpoints listed"
+}
+
 # every required time at once, ahead of the totals and the slack at each port pin
 step "required times"
 sta::find_requireds
