@@ -1,4 +1,6 @@
 SYNTH_DIR := build/synth
+# the speed grade's constraints: empty for 800 MHz, _900 for the 900 MHz grade
+SYNTH_GRADE ?=
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 export GATESYN_CACHE := $(abspath $(SYNTH_DIR))/liberty-cache
 
@@ -18,14 +20,14 @@ level_files = $(or $(files_$(1)),$(eval files_$(1) := $(call read_level_files,$(
 # libraries that the tools read from the environment.
 define synthesis
 @mkdir -p $(SYNTH_DIR)/$(1) $(GATESYN_CACHE)
-gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) constraints/$(1)_func.sdc "$(synth_boxes_$(1))" $(call level_files,$(1)) \
+gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) constraints/$(1)$(SYNTH_GRADE)_func.sdc "$(synth_boxes_$(1))" $(call level_files,$(1)) \
 	> $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
 @grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/$(1)/synth.log
 endef
 
 .SECONDEXPANSION:
 $(SYNTH_DIR)/%/synth.v: $$(call commands,synthesis.$$*,$$(call synthesis,$$*) SYNTH_LIBS=$$(SYNTH_LIBS)) \
-		$$(call content,$$(call design_file,$$*) constraints/$$*_func.sdc tools/synth.tcl $$(call level_files,$$*))
+		$$(call content,$$(call design_file,$$*) constraints/$$*$(SYNTH_GRADE)_func.sdc tools/synth.tcl $$(call level_files,$$*))
 	$(call synthesis,$*)
 
 # the job runs where the inputs lie one folder below, by the real path, as eqcheck wants
