@@ -238,6 +238,7 @@ module sdu_slice
 
   sdu_slice_line_data u_data (
     .clk(clk),
+    .scan_mode(scan_mode),
     .merge_valid(merge_valid),
     .merge_buffer(merge_buffer),
     .merge_word(merge_word),

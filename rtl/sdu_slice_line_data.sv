@@ -2,6 +2,7 @@ module sdu_slice_line_data
   import sdu_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_mode,
 
   // one word under byte mask
   input  logic                      merge_valid,
@@ -29,6 +30,7 @@ module sdu_slice_line_data
   for (genvar m = 0; m < 4; m++) begin : g_memory
     sdu_sram_64x64 u_line (
       .clk(clk),
+      .scan_mode(scan_mode),
       .read_enable(read_enable),
       .read_addr({read_buffer, read_half}),
       .read_data(read_data[64*m +: 64]),

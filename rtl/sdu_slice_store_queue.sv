@@ -202,6 +202,7 @@ module sdu_slice_store_queue
 
   sdu_sram_64x64 u_data (
     .clk(clk),
+    .scan_mode(scan_mode),
     .read_enable(|eligible),
     .read_addr(6'(pick_index)),
     .read_data(read_data),
