@@ -103,6 +103,9 @@ def main():
             print(f'{new}: {changed} lines scaled')
         text = text.replace(f'"{sdc}"', f'"{new}"')
 
+    # the workload at the grade's period, which the testbench takes as a plusarg
+    text += '\n[power]\nworkload = "test=workload +period_ns=1.111"\n'
+
     target = out / f'{level}_900.toml'
     target.write_text(f'# release 1.1 at the 900 MHz grade, written by flow/grade_baseline.py\n' + text)
     print(target)
