@@ -1,6 +1,7 @@
-SYNTH_DIR := build/synth
-# the speed grade's constraints: empty for 800 MHz, _900 for the 900 MHz grade
-SYNTH_GRADE ?=
+# the speed grade (GRADE, empty for 800 MHz, _900 for the 900 MHz grade) names the
+# constraints and the folder
+SYNTH_GRADE ?= $(GRADE)
+SYNTH_DIR ?= build/synth$(SYNTH_GRADE)
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 export GATESYN_CACHE := $(abspath $(SYNTH_DIR))/liberty-cache
 
