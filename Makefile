@@ -1,4 +1,6 @@
 LEVELS := sdu_slice sdu_tracker sdu_top
+# the speed grade that synthesis and layout build: empty for 800 MHz, _900 for 900 MHz
+GRADE ?=
 export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
@@ -33,9 +35,9 @@ include tools/synth.mk
 -include flow/release.mk
 -include flow/grade.mk
 
-synth: build/synth/summary.txt
+synth: $(SYNTH_DIR)/summary.txt
 
-equiv: $(foreach level,$(LEVELS),build/synth/$(level)/equiv.pass)
+equiv: $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/equiv.pass)
 
 # sign-off on the sources, each level in its own folder beside whole runs
 SIGNOFF_CORES ?= 4
@@ -55,15 +57,15 @@ early-sdu_slice: $(PLACED_SLICE_DEF)
 early-sdu_tracker: eco-synth
 	signoff run signoff/sdu_tracker.toml -j $(SIGNOFF_CORES) --early $(ECO_TRACKER_NETLIST)
 
-early-%: build/synth/%/synth.v
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early build/synth/$*/synth.v
+early-%: $(SYNTH_DIR)/%/synth.v
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$*/synth.v
 
 floorplan-check:
 	python3 flow/check_floorplan.py --chains
 
 # The layout names the netlists by their absolute paths. Each is named here, so that make
 # does not take it for an intermediate file, which it would not build again once deleted.
-$(foreach level,$(LEVELS),$(CURDIR)/build/synth/$(level)/synth.v): $(CURDIR)/build/synth/%/synth.v: build/synth/%/synth.v
+$(foreach level,$(LEVELS),$(CURDIR)/$(SYNTH_DIR)/$(level)/synth.v): $(CURDIR)/$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/synth.v
 	@:
 
 # Every level of release 1.1 from the sources to GDS: release 1.0 laid out from its commit, then

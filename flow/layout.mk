@@ -1,6 +1,6 @@
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT := $(LAYOUT_ROOT)/flow
-LAYOUT_BUILD := $(LAYOUT_ROOT)/build/layout
+LAYOUT_BUILD := $(LAYOUT_ROOT)/build/layout$(GRADE)
 VIEWS := $(LAYOUT_BUILD)/views
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -10,12 +10,12 @@ include $(LAYOUT_ROOT)/tools/layout.mk
 .SECONDEXPANSION:
 
 # inputs of each level: netlist and functional constraints
-sdu_slice_NETLIST ?= $(LAYOUT_ROOT)/build/synth/sdu_slice/synth.v
-sdu_tracker_NETLIST ?= $(LAYOUT_ROOT)/build/synth/sdu_tracker/synth.v
-sdu_top_NETLIST ?= $(LAYOUT_ROOT)/build/synth/sdu_top/synth.v
-sdu_slice_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_slice_func.sdc
-sdu_tracker_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_tracker_func.sdc
-sdu_top_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_top_func.sdc
+sdu_slice_NETLIST ?= $(LAYOUT_ROOT)/build/synth$(GRADE)/sdu_slice/synth.v
+sdu_tracker_NETLIST ?= $(LAYOUT_ROOT)/build/synth$(GRADE)/sdu_tracker/synth.v
+sdu_top_NETLIST ?= $(LAYOUT_ROOT)/build/synth$(GRADE)/sdu_top/synth.v
+sdu_slice_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_slice$(GRADE)_func.sdc
+sdu_tracker_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_tracker$(GRADE)_func.sdc
+sdu_top_SDC ?= $(LAYOUT_ROOT)/constraints/sdu_top$(GRADE)_func.sdc
 config_sdu_slice := slice
 config_sdu_tracker := tracker
 config_sdu_top := top
@@ -341,7 +341,7 @@ handoff_results_sdu_top = $(TOP_RESULTS)
 handoff_flow_sdu_slice = $(call orfs,sdu_slice)
 handoff_flow_sdu_tracker = $(orfs_tracker)
 handoff_flow_sdu_top = $(call orfs,sdu_top)
-handoff_constraints = $(LAYOUT_ROOT)/constraints/$(1)_func.sdc $(LAYOUT_ROOT)/constraints/$(1)_shift.sdc
+handoff_constraints = $(LAYOUT_ROOT)/constraints/$(1)$(GRADE)_func.sdc $(LAYOUT_ROOT)/constraints/$(1)_shift.sdc
 
 define handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
