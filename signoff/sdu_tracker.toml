@@ -2,7 +2,7 @@ include = "signoff/sdu_tracker.limits.toml"
 design = "designs/sdu_tracker.json"
 
 [files]
-synth = "build/eco/synth/sdu_tracker/synth.v"
+synth = "build/synth/sdu_tracker/synth.v"
 def = "build/eco/layout/sdu_tracker/routed/routed.def"
 gds = "build/eco/layout/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
 
