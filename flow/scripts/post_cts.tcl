@@ -40,15 +40,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each SRAM clock pin gets a leaf buffer of its own right in front of it, on the branch whose
-# leaf buffer lies nearest, so that it is clocked with the registers around it. The pins
-# load 25 fF each, so the buffer is a strong one.
+# Each SRAM clock pin taken off before the tree (one without a clock gate of its own) gets a
+# leaf buffer right in front of it, on the branch whose leaf buffer lies nearest, so that it
+# is clocked with the registers around it. The pins load 25 fF each, so the buffer is a
+# strong one.
 set count 0
 set step [expr { round(2.5 * $dbu) }]
 set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach sram [macros_of fakeregfile_64x64] {
   foreach pin {wclk rclk} {
     set iterm [$sram findITerm $pin]
+    if { [$iterm getNet] != "NULL" } {
+      continue
+    }
     set box [$iterm getBBox]
     set x [expr { [$sram getOrient] == "R0" ? [$box xMin] - $step : [$box xMax] + $step }]
     set y [$box yMin]
