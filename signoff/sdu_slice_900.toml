@@ -1,0 +1,57 @@
+include = "signoff/sdu_slice_900.limits.toml"
+design = "designs/sdu_slice.json"
+
+[files]
+synth = "build/synth_900/sdu_slice/synth.v"
+def = "build/layout_900/sdu_slice/routed.def"
+gds = "build/layout_900/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
+
+# the workload at the grade's period
+[power]
+workload = "test=workload +period_ns=1.111"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdu_slice_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdu_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# port budgets, derived in the integration notes
+[[timing.port]]
+name = ["bank_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.671]
+output_ns = [0.0, 0.671]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+# the top's repeaters
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan chains, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is stitched after global placement and the RTL ties the chain outputs low until then, while functional operation holds scan_en and scan_mode low"
