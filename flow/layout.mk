@@ -32,7 +32,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 orfs = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT)/$(config_$(1))/config.mk WORK_HOME=$(LAYOUT_BUILD)/$(1) \
 	NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' $(if $(filter sdu_top,$(1)),VIEWS=$(VIEWS) PARTITIONS=$(LAYOUT_BUILD))
 results = $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base
 
 # database to DEF and netlist, since other tools cannot read the router's database
