@@ -79,13 +79,13 @@ def main():
         if name == 'timing.port' and '"func"' in body:
             body = re.sub(r'(input|output)_ns = \[0\.0, ([0-9.]+)\]',
                           lambda m: f'{m.group(1)}_ns = [0.0, {float(m.group(2)) * SCALE:.3f}]', body)
+        # the layouts of 1.1 in the other build folder
+        body = re.sub(r'"build/', f'"{base}/', body)
         if name == 'macro' and args.reports and 'name = "sdu_' in body:
             macro = re.search(r'name = "(sdu_\w+)"', body).group(1)
             body += f'\nreport = "{args.reports}/{macro}_900/report.json"'
         kept.append(body)
     text = '\n'.join(kept) + '\n'
-    # the layouts of 1.1 in the other build folder
-    text = re.sub(r'"build/', f'"{base}/', text)
 
     for mode in ('func', 'shift'):
         sdc = f'constraints/{level}_{mode}.sdc'
