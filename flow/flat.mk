@@ -1,16 +1,16 @@
 # final netlists and extracted parasitics of every level, from whole sign-off runs
-FLAT_TOP_NETLIST ?= build/signoff/sdu_top/layout/final.v
-FLAT_TOP_SPEF_DIR ?= build/signoff/sdu_top/parasitics
-FLAT_SLICE_NETLIST ?= build/signoff/sdu_slice/layout/final.v
-FLAT_SLICE_SPEF_DIR ?= build/signoff/sdu_slice/parasitics
-FLAT_TRACKER_NETLIST ?= build/signoff/sdu_tracker/layout/final.v
-FLAT_TRACKER_SPEF_DIR ?= build/signoff/sdu_tracker/parasitics
+FLAT_TOP_NETLIST ?= build/signoff/sdu_top$(GRADE)/layout/final.v
+FLAT_TOP_SPEF_DIR ?= build/signoff/sdu_top$(GRADE)/parasitics
+FLAT_SLICE_NETLIST ?= build/signoff/sdu_slice$(GRADE)/layout/final.v
+FLAT_SLICE_SPEF_DIR ?= build/signoff/sdu_slice$(GRADE)/parasitics
+FLAT_TRACKER_NETLIST ?= build/signoff/sdu_tracker$(GRADE)/layout/final.v
+FLAT_TRACKER_SPEF_DIR ?= build/signoff/sdu_tracker$(GRADE)/parasitics
 
 # For development only, the top's own nets can be estimated from a placed DEF or left
 # without parasitics; the summary then says so.
 FLAT_TOP_PARASITICS ?= extracted
-FLAT_TOP_DEF ?= build/layout/sdu_top/placed.def
-FLAT_PARTITION_LEFS ?= build/layout/views/sdu_slice.lef build/layout/views/sdu_tracker.lef
+FLAT_TOP_DEF ?= build/layout$(GRADE)/sdu_top/placed.def
+FLAT_PARTITION_LEFS ?= build/layout$(GRADE)/views/sdu_slice.lef build/layout$(GRADE)/views/sdu_tracker.lef
 
 FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_TRACKER ?= u_tracker
@@ -20,9 +20,9 @@ FLAT_JOBS ?= 2
 FLAT_DIR ?= build/flat
 # the top's constraints of each mode, the limits that bound the skew, and how many failing
 # setup endpoints to list with their paths (none unless asked)
-FLAT_SDC_func ?= constraints/sdu_top_func.sdc
+FLAT_SDC_func ?= constraints/sdu_top$(GRADE)_func.sdc
 FLAT_SDC_shift ?= constraints/sdu_top_shift.sdc
-FLAT_LIMITS ?= signoff/sdu_top.limits.toml
+FLAT_LIMITS ?= signoff/sdu_top$(GRADE).limits.toml
 FLAT_PATH_LIST ?= 0
 
 FLAT_MODES := func shift
@@ -112,7 +112,7 @@ flat-timing: flat-sessions
 
 flat-ports:
 	python3 flow/port_table.py --dir $(FLAT_DIR) --out doc/flat_ports.inc \
-		--config sdu_slice=signoff/sdu_slice.toml sdu_tracker=signoff/sdu_tracker.toml \
+		--config sdu_slice=signoff/sdu_slice$(GRADE).toml sdu_tracker=signoff/sdu_tracker$(GRADE).toml \
 		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
 
 flat-selftest:

@@ -334,7 +334,7 @@ views-top: $(VIEWS)/sdu_top.done
 HANDOFF := $(LAYOUT_ROOT)/build/handoff
 HANDOFF_SIGNOFF ?= extract
 HANDOFF_CORES ?= 4
-handoff_signoff = $(LAYOUT_ROOT)/build/signoff/$(1)$(if $(filter extract,$(HANDOFF_SIGNOFF)),.extract)
+handoff_signoff = $(LAYOUT_ROOT)/build/signoff/$(1)$(GRADE)$(if $(filter extract,$(HANDOFF_SIGNOFF)),.extract)
 handoff_results_sdu_slice = $(SLICE_RESULTS)
 handoff_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
 handoff_results_sdu_top = $(TOP_RESULTS)
@@ -349,9 +349,9 @@ cp $(handoff_results_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 cp $(handoff_results_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
 for corner in SS TT FF; do cp $(call handoff_signoff,$(1))/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
 cp $(VIEWS)/$(1).lef $(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib $(HANDOFF)/$(1)/
-for mode in func shift; do \
-  $(handoff_flow_$(1)) run RUN_SCRIPT=$(LAYOUT)/scripts/write_constraints.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
-    CONSTRAINTS_IN=$(LAYOUT_ROOT)/constraints/$(1)_$$mode.sdc CONSTRAINTS_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+for pair in func:$(word 1,$(call handoff_constraints,$(1))) shift:$(word 2,$(call handoff_constraints,$(1))); do \
+  $(handoff_flow_$(1)) run RUN_SCRIPT=$(LAYOUT)/scripts/write_constraints.tcl RUN_LOG_NAME_STEM=handoff_$${pair%%:*} \
+    CONSTRAINTS_IN=$${pair#*:} CONSTRAINTS_OUT=$(HANDOFF)/$(1)/$(1)_$${pair%%:*}.sdc || exit 1; \
 done
 touch $(HANDOFF)/$(1).done
 endef
@@ -362,7 +362,8 @@ $(HANDOFF)/%.done: $(VIEWS)/%.done $$(call handoff_signoff,$$*)/parasitics/SS.sp
 	$(call handoff,$*)
 
 # sign-off's extraction alone, for a hand-off without whole sign-off runs
-$(LAYOUT_ROOT)/build/signoff/%.extract/parasitics/SS.spef: $$(route_dir_$$*)/routed.def $(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
+$(LAYOUT_ROOT)/build/signoff/%.extract/parasitics/SS.spef: $$(route_dir_$$(patsubst %$(GRADE),%,$$*))/routed.def \
+		$(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
 	cd $(LAYOUT_ROOT) && signoff run signoff/$*.toml --only parasitics --out build/signoff/$*.extract -j $(HANDOFF_CORES)
 	test -f $@
 
@@ -388,11 +389,11 @@ handoff-flat: $(foreach level,sdu_slice sdu_tracker sdu_top,$(call handoff_signo
 	done
 	cp $(LAYOUT_ROOT)/$(HANDOFF_FLAT_RUN)/summary.txt $(HANDOFF)/flat/summary.txt
 	cd $(LAYOUT_ROOT) && python3 flow/port_table.py --dir $(HANDOFF_FLAT_RUN) --out build/handoff/flat/ports.rst \
-		--config sdu_slice=signoff/sdu_slice.toml sdu_tracker=signoff/sdu_tracker.toml \
+		--config sdu_slice=signoff/sdu_slice$(GRADE).toml sdu_tracker=signoff/sdu_tracker$(GRADE).toml \
 		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
 
 handoff-pins: $(HANDOFF)/sdu_top.done
-	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout/sdu_top/routed.def \
+	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout$(GRADE)/sdu_top/routed.def \
 		PIN_ORDER_DIR=build/handoff/sdu_top/pins
 
 # the hand-off of the layouts that these scripts build, those of release 1.0

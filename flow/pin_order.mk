@@ -1,5 +1,5 @@
 # pins of the top's edges for the neighbouring blocks, checked against the RTL's port list
-PIN_ORDER_DEF ?= build/layout/sdu_top/routed.def
+PIN_ORDER_DEF ?= build/layout$(GRADE)/sdu_top/routed.def
 PIN_ORDER_PORTS ?= rtl/sdu_top.sv
 PIN_ORDER_DIR ?= build/handoff/sdu_top/pins
 PIN_ORDER_TEST_DIR ?= build/pin_order/selftest

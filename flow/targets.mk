@@ -1,13 +1,13 @@
 # final layouts of each level, held to the targets that sign-off does not judge
-TARGETS_SLICE_DEF ?= build/layout/sdu_slice/routed.def
-TARGETS_SLICE_NETLIST ?= build/layout/sdu_slice/routed.v
-TARGETS_TRACKER_DEF ?= build/layout/sdu_tracker/routed/routed.def
-TARGETS_TRACKER_NETLIST ?= build/layout/sdu_tracker/routed/routed.v
-TARGETS_TOP_DEF ?= build/layout/sdu_top/routed.def
-TARGETS_TOP_NETLIST ?= build/layout/sdu_top/routed.v
+TARGETS_SLICE_DEF ?= build/layout$(GRADE)/sdu_slice/routed.def
+TARGETS_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/routed.v
+TARGETS_TRACKER_DEF ?= build/layout$(GRADE)/sdu_tracker/routed/routed.def
+TARGETS_TRACKER_NETLIST ?= build/layout$(GRADE)/sdu_tracker/routed/routed.v
+TARGETS_TOP_DEF ?= build/layout$(GRADE)/sdu_top/routed.def
+TARGETS_TOP_NETLIST ?= build/layout$(GRADE)/sdu_top/routed.v
 # the partition abstracts that the top is built on
-TARGETS_SLICE_LEF ?= build/layout/views/sdu_slice.lef
-TARGETS_TRACKER_LEF ?= build/layout/views/sdu_tracker.lef
+TARGETS_SLICE_LEF ?= build/layout$(GRADE)/views/sdu_slice.lef
+TARGETS_TRACKER_LEF ?= build/layout$(GRADE)/views/sdu_tracker.lef
 TARGETS_DIR := build/targets
 
 .PHONY: targets targets-slice targets-tracker targets-top targets-selftest
