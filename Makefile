@@ -15,7 +15,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_SLICE_NETLIST ?= build/layout/sdu_slice/placed.v
 PLACED_SLICE_DEF ?= $(CURDIR)/build/layout/sdu_slice/placed.def
 
-.PHONY: all synth equiv early function ci ci-steps signoff
+.PHONY: all synth equiv early function ci ci-steps signoff signoff-1.1
 all: synth
 
 include flow/stamps.mk
@@ -68,20 +68,36 @@ floorplan-check:
 $(foreach level,$(LEVELS),$(CURDIR)/$(SYNTH_DIR)/$(level)/synth.v): $(CURDIR)/$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/synth.v
 	@:
 
-# Every level of release 1.1 from the sources to GDS: release 1.0 laid out from its commit, then
-# the ECO. A whole sign-off run of each level follows in turn, then the project's own checks on
-# the layouts of 1.1, the hand-off views, and the list of hand-off files that differ from 1.0's.
-# Every part runs, and any failure fails the target.
+# Every level of release 2.0, the 900 MHz grade, from the sources to GDS (make grade-layout,
+# with release 1.0 laid out from its commit as the start of the top's frozen check). A whole
+# sign-off run of each level follows in turn, then the project's own checks on the grade's
+# layouts, the hand-off views, and the list of hand-off files that differ from 1.1's. Every
+# part runs, and any failure fails the target.
+GRADE_LEVELS := sdu_slice_900 sdu_tracker_900 sdu_top_900
 OWN_CHECKS := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
-	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest handoff-diff-selftest
+	flat-timing flat-selftest pin-order-selftest guards-selftest grade-interface grade-interface-selftest \
+	handoff-diff-selftest
 
 signoff:
+	$(MAKE) grade-layout
+	status=0; \
+	for level in $(GRADE_LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check GRADE=_900 || { echo "FAIL $$check"; status=1; }; done; \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=whole || { echo "FAIL handoff"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-changes || { echo "FAIL handoff-changes"; status=1; }; \
+	exit $$status
+
+# Release 1.1 as its release build made it, on this tree's sources, which are 1.1's
+OWN_CHECKS_1_1 := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
+	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest handoff-diff-selftest
+
+signoff-1.1:
 	$(MAKE) eco-layout
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
-	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=whole || { echo "FAIL handoff"; status=1; }; \
-	$(MAKE) --no-print-directory handoff-changes || { echo "FAIL handoff-changes"; status=1; }; \
+	for check in $(OWN_CHECKS_1_1); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
+	$(MAKE) --no-print-directory handoff-1.1 HANDOFF_SIGNOFF=whole || { echo "FAIL handoff-1.1"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-changes-1.1 || { echo "FAIL handoff-changes-1.1"; status=1; }; \
 	exit $$status
 
 # Every step runs and leaves its log in build/ci, steps that need another wait

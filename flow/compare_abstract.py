@@ -4,10 +4,11 @@
 The macro's class, size, origin and site, every pin (its direction, use and every shape) and
 every obstruction on the kit's routing and cut layers must be equal. Obstructions on the other
 layers (threshold-voltage implants and wells) follow the cells inside the partition, which an
-ECO changes; they are counted and listed per layer, not judged. Any line that the script does
-not read, or a file without a macro, fails it.
+ECO changes; they are counted and listed per layer, not judged. With --pins-only, which serves
+a level laid out again, no obstruction is judged, since they follow its new routing. Any line
+that the script does not read, or a file without a macro, fails it.
 
-    compare_abstract.py --tech TECH.lef --new NEW.lef --old OLD.lef
+    compare_abstract.py --tech TECH.lef --new NEW.lef --old OLD.lef [--pins-only]
 """
 import argparse
 import collections
@@ -108,6 +109,7 @@ def main():
     parser.add_argument("--tech", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--old", required=True)
+    parser.add_argument("--pins-only", action="store_true")
     args = parser.parse_args()
 
     types = layer_types(args.tech)
@@ -137,7 +139,7 @@ def main():
         kind = types.get(layer)
         a, b = new.obstructions[layer], old.obstructions[layer]
         differ = len(a ^ b)
-        judged = kind in ("ROUTING", "CUT")
+        judged = kind in ("ROUTING", "CUT") and not args.pins_only
         print(f"obstructions {layer:6s} {kind or 'unknown':11s} {len(a):6d} {len(b):6d} "
               f"{differ:6d} differ{'' if judged else ', not judged'}")
         if kind is None:
@@ -148,7 +150,7 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     if not failures:
-        print(f"same pins and routing obstructions: {args.new} and {args.old}")
+        print(f"same pins{'' if args.pins_only else ' and routing obstructions'}: {args.new} and {args.old}")
     return 1 if failures else 0
 
 

@@ -41,3 +41,115 @@ grade-baseline-signoff:
 	    --out $(GRADE_BASELINE)/signoff/$${level}_900; \
 	  test $$? -le 1 || exit 1; \
 	done
+
+# Release 2.0 laid out: every level synthesized for 1.111 ns and laid out again by the same
+# scripts in build/layout_900, in 1.1's outlines, pins, grid and M6 bands, with release 1.0
+# laid out from its commit as the start of the top's frozen check. Each part runs in turn,
+# since each reads what the one before it built.
+.PHONY: grade-layout
+grade-layout:
+	$(MAKE) --no-print-directory release-1.0
+	$(MAKE) --no-print-directory synth equiv GRADE=_900
+	$(MAKE) --no-print-directory route-slice GRADE=_900
+	$(MAKE) --no-print-directory route-tracker GRADE=_900
+	$(MAKE) --no-print-directory views GRADE=_900
+	$(MAKE) --no-print-directory route-top GRADE=_900
+	$(MAKE) --no-print-directory views-top GRADE=_900
+
+# The neighbours and the chip floorplan are laid out from 1.1's top: its abstract's outline and
+# pins, its pin orders and its external delays must stay as they are. 1.1's top is 1.0's byte
+# for byte, so 1.0's layout in build/release-1.0 stands for it, and 1.1's constraints come
+# from its commit. The abstract's obstructions follow the top's new routing and are listed,
+# not judged.
+RELEASE_1_1_COMMIT := e6fe1b274be4761f6cb0b07795df88ad366a7294
+GRADE_INTERFACE := build/grade/interface
+GRADE_TOP_LEF ?= build/layout_900/views/sdu_top.lef
+GRADE_PINS ?= $(GRADE_INTERFACE)/pins
+GRADE_SDC ?= constraints/sdu_top_900_func.sdc
+OLD_TOP_LEF ?= $(RELEASE_1_0)/build/layout/views/sdu_top.lef
+OLD_PINS ?= $(RELEASE_1_0)/build/pins
+
+# the lines that give the neighbours' delays, drives and loads, in order
+external_delays = grep -E '^set_(input|output)_delay|^set_driving_cell|^set_load' $(1)
+
+define grade_interface
+status=0; \
+$(call compare_abstract,$(1),$(OLD_TOP_LEF)) --pins-only || status=1; \
+( $(call same_files,$(2)=$(OLD_PINS)) ) || status=1; \
+git show $(RELEASE_1_1_COMMIT):constraints/sdu_top_func.sdc > $(GRADE_INTERFACE)/sdu_top_func_1.1.sdc || status=1; \
+if diff <($(call external_delays,$(3))) <($(call external_delays,$(GRADE_INTERFACE)/sdu_top_func_1.1.sdc)) > /dev/null \
+  && test -n "$$($(call external_delays,$(3)))"; then echo "same     external delays in $(3)"; \
+else echo "DIFFERS  external delays in $(3) from 1.1's"; status=1; fi; \
+exit $$status
+endef
+
+.PHONY: grade-interface grade-interface-selftest
+grade-interface:
+	mkdir -p $(GRADE_INTERFACE)
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout_900/sdu_top/routed.def PIN_ORDER_DIR=$(GRADE_PINS)
+	$(call grade_interface,$(GRADE_TOP_LEF),$(GRADE_PINS),$(GRADE_SDC))
+
+# Bad copies that must fail: the top's abstract with one pin moved by one track, a pin file
+# with two pins swapped, and the constraints with one external delay changed.
+GRADE_INTERFACE_TEST := $(GRADE_INTERFACE)/selftest
+grade-interface-selftest:
+	rm -rf $(GRADE_INTERFACE_TEST) && mkdir -p $(GRADE_INTERFACE_TEST)/pins
+	awk '/^ *PIN / && !done { pin = 1 } pin && /RECT/ && !done { $$3 = $$3 + 0.072; $$5 = $$5 + 0.072; done = 1 } { print }' \
+		$(OLD_TOP_LEF) > $(GRADE_INTERFACE_TEST)/sdu_top.lef
+	cp $(OLD_PINS)/* $(GRADE_INTERFACE_TEST)/pins/
+	first=$$(ls $(OLD_PINS) | head -1); \
+	awk 'NR == 2 { second = $$0; next } NR == 3 { print; print second; next } { print }' \
+		$(OLD_PINS)/$$first > $(GRADE_INTERFACE_TEST)/pins/$$first
+	sed '0,/-max 650 /s//-max 640 /' $(GRADE_SDC) > $(GRADE_INTERFACE_TEST)/sdu_top_func.sdc
+	@status=0; \
+	for case in "$(GRADE_INTERFACE_TEST)/sdu_top.lef $(OLD_PINS) $(GRADE_SDC)" \
+	    "$(OLD_TOP_LEF) $(GRADE_INTERFACE_TEST)/pins $(GRADE_SDC)" \
+	    "$(OLD_TOP_LEF) $(OLD_PINS) $(GRADE_INTERFACE_TEST)/sdu_top_func.sdc"; do \
+	  set -- $$case; \
+	  if $(MAKE) --no-print-directory grade-interface-case CASE_LEF=$$1 CASE_PINS=$$2 CASE_SDC=$$3 \
+	      > $(GRADE_INTERFACE_TEST)/case.log 2>&1; then \
+	    echo "grade-interface-selftest: $$case passed"; status=1; \
+	  else grep -h "FAIL\|DIFFERS" $(GRADE_INTERFACE_TEST)/case.log | head -2; fi; \
+	done; \
+	if $(MAKE) --no-print-directory grade-interface-case CASE_LEF=$(OLD_TOP_LEF) CASE_PINS=$(OLD_PINS) CASE_SDC=$(GRADE_SDC) \
+	    > $(GRADE_INTERFACE_TEST)/good.log 2>&1; then echo "grade-interface-selftest: 1.1's own files pass"; \
+	else echo "grade-interface-selftest: 1.1's own files fail"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "grade-interface-selftest: all three bad copies fail"; fi; \
+	exit $$status
+
+.PHONY: grade-interface-case
+grade-interface-case:
+	mkdir -p $(GRADE_INTERFACE)
+	@$(call grade_interface,$(CASE_LEF),$(CASE_PINS),$(CASE_SDC))
+
+# The hand-off of release 2.0 in build/handoff, from the grade's layouts and, as make signoff
+# has them, the parasitics of the whole sign-off runs, or sign-off's extraction alone
+# (HANDOFF_SIGNOFF=extract, the default of a hand-off run alone).
+.PHONY: handoff handoff-changes handoff-1.1-manifest
+handoff:
+	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory handoff-views GRADE=_900
+	cp doc/budgets.rst build/handoff/budgets.rst
+
+# The files of 2.0's hand-off that differ from 1.1's (flow/handoff_diff.py), in
+# build/handoff-changes.txt, against the manifest of 1.1's hand-off in runs/handoff-1.1.sha256.
+handoff-changes:
+	test -d build/handoff
+	python3 flow/handoff_diff.py --new build/handoff --old-manifest runs/handoff-1.1.sha256 --out build/handoff-changes.txt
+
+# The manifest of 1.1's hand-off, from a folder that holds it: by default its hand-off built
+# again in a checkout of its commit under build/release-1.1 (make -C build/release-1.1 handoff).
+HANDOFF_1_1 ?= build/release-1.1/build/handoff
+HANDOFF_1_1_NAME ?= $(HANDOFF_1_1)
+handoff-1.1-manifest:
+	if [ "$(HANDOFF_1_1)" = build/release-1.1/build/handoff ]; then \
+	  rm -rf build/release-1.1 && mkdir -p build/release-1.1 && \
+	  git archive $(RELEASE_1_1_COMMIT) | tar -x -C build/release-1.1 && \
+	  MAKEFLAGS= $(MAKE) -C build/release-1.1 handoff LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_THREADS=$(LAYOUT_THREADS) || exit 1; \
+	fi
+	{ echo "# SHA-256 of each file of release 1.1's hand-off, of its bytes and of its bytes without the writers' dates,"; \
+	  echo "# written by make handoff-1.1-manifest (flow/handoff_diff.py --write-manifest) from $(HANDOFF_1_1_NAME)"; } \
+		> runs/handoff-1.1.sha256.part
+	python3 flow/handoff_diff.py --new $(HANDOFF_1_1) --write-manifest build/handoff-1.1.manifest
+	cat build/handoff-1.1.manifest >> runs/handoff-1.1.sha256.part
+	mv runs/handoff-1.1.sha256.part runs/handoff-1.1.sha256

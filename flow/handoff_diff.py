@@ -11,11 +11,15 @@ Each file of either folder is reported as one of
 
 The table goes to standard output and, with --out, to a file. The exit status is 0 when both
 folders were read, whatever differs, and 1 when either folder is missing or empty or a GDS
-cannot be read.
+cannot be read. The older hand-off can also be given as a manifest, which --write-manifest
+writes from a folder: two SHA-256 sums a file, of its bytes and of its bytes without dates.
 
     handoff_diff.py --new build/handoff --old build/release-1.0/build/handoff [--out FILE]
+    handoff_diff.py --new build/handoff --old-manifest MANIFEST [--out FILE]
+    handoff_diff.py --write-manifest MANIFEST --new FOLDER
 """
 import argparse
+import hashlib
 import os
 import re
 import struct
@@ -56,6 +60,39 @@ def text_without_dates(data):
     return data
 
 
+def without_dates(path, data):
+    if path.endswith(".gds"):
+        return gds_without_dates(data)
+    if path.endswith((".spef", ".lib")):
+        return text_without_dates(data)
+    return data
+
+
+def sums(path):
+    with open(path, "rb") as stream:
+        data = stream.read()
+    return hashlib.sha256(data).hexdigest(), hashlib.sha256(without_dates(path, data)).hexdigest()
+
+
+def read_manifest(path):
+    entries = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 3 or any(len(word) != 64 for word in words[:2]):
+                raise Unreadable(f"{path}:{number}: not a manifest line")
+            entries[words[2]] = (words[0], words[1])
+    return entries
+
+
+def compare_sums(new, old):
+    if new[0] == old[0]:
+        return "same"
+    return "dates" if new[1] == old[1] else "differs"
+
+
 def compare(new, old):
     with open(new, "rb") as stream:
         a = stream.read()
@@ -83,24 +120,48 @@ def files(root):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--new", required=True)
-    parser.add_argument("--old", required=True)
+    parser.add_argument("--old")
+    parser.add_argument("--old-manifest")
+    parser.add_argument("--write-manifest")
     parser.add_argument("--out")
     args = parser.parse_args()
-    new, old = files(args.new), files(args.old)
-    if not new or not old:
-        print(f"FAIL {args.new if not new else args.old} is missing or empty")
+    new = files(args.new)
+    if not new:
+        print(f"FAIL {args.new} is missing or empty")
         return 1
-    rows = []
+    if args.write_manifest:
+        path = ""
+        try:
+            lines = [f"{' '.join(sums(os.path.join(args.new, path)))} {path}" for path in sorted(new)]
+        except Unreadable as error:
+            print(f"FAIL {path}: {error}")
+            return 1
+        with open(args.write_manifest, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+        print(f"{len(lines)} files in {args.write_manifest}")
+        return 0
+    if bool(args.old) == bool(args.old_manifest):
+        print("FAIL give either --old or --old-manifest")
+        return 1
+    path = ""
     try:
+        manifest = read_manifest(args.old_manifest) if args.old_manifest else None
+        old = set(manifest) if manifest is not None else files(args.old)
+        if not old:
+            print(f"FAIL {args.old or args.old_manifest} is missing or empty")
+            return 1
+        rows = []
         for path in sorted(new | old):
             if path not in old:
                 state = "new"
             elif path not in new:
                 state = "gone"
+            elif manifest is not None:
+                state = compare_sums(sums(os.path.join(args.new, path)), manifest[path])
             else:
                 state = compare(os.path.join(args.new, path), os.path.join(args.old, path))
             rows.append((state, path))
-    except Unreadable as error:
+    except (Unreadable, OSError) as error:
         print(f"FAIL {path}: {error}")
         return 1
     lines = [f"{state:8s} {path}" for state, path in rows]

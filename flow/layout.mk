@@ -376,7 +376,7 @@ handoff_flat = FLAT_TOP_NETLIST=$(call handoff_signoff,sdu_top)/layout/final.v \
 	FLAT_TRACKER_NETLIST=$(call handoff_signoff,sdu_tracker)/layout/final.v \
 	FLAT_TRACKER_SPEF_DIR=$(call handoff_signoff,sdu_tracker)/parasitics
 
-.PHONY: handoff-1.0 handoff-flat handoff-pins
+.PHONY: handoff-views handoff-flat handoff-pins
 # The sessions run in a folder of their own, and the hand-off takes their reports.
 HANDOFF_FLAT_RUN := build/flat-handoff
 handoff-flat: $(foreach level,sdu_slice sdu_tracker sdu_top,$(call handoff_signoff,$(level))/parasitics/SS.spef)
@@ -396,8 +396,8 @@ handoff-pins: $(HANDOFF)/sdu_top.done
 	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout$(GRADE)/sdu_top/routed.def \
 		PIN_ORDER_DIR=build/handoff/sdu_top/pins
 
-# the hand-off of the layouts that these scripts build, those of release 1.0
-handoff-1.0: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done handoff-flat handoff-pins
+# the hand-off of the layouts in LAYOUT_BUILD, those of the grade that GRADE names
+handoff-views: $(HANDOFF)/sdu_slice.done $(HANDOFF)/sdu_tracker.done $(HANDOFF)/sdu_top.done handoff-flat handoff-pins
 	cp $(LAYOUT_ROOT)/doc/budgets.rst $(HANDOFF)/budgets.rst
 
 # clock arrivals of the top's registers and its hold buffers by path class, on a stage's

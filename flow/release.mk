@@ -100,7 +100,7 @@ eco-layout:
 # layout would lay the slice and the top out again there.
 ECO_LAYOUT_VARS = LAYOUT_BUILD=$(ECO_LAYOUT) VIEWS=$(ECO_LAYOUT)/views PARTITIONS=$(ECO_LAYOUT)
 
-.PHONY: eco-views-top eco-parasitics eco-handoff-files eco-handoff-flat handoff
+.PHONY: eco-views-top eco-parasitics eco-handoff-files eco-handoff-flat handoff-1.1
 eco-views-top:
 	$(MAKE) --no-print-directory $(ECO_LAYOUT)/views/sdu_top.done $(ECO_LAYOUT_VARS)
 
@@ -143,7 +143,7 @@ eco-handoff-flat:
 		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
 
 # the hand-off of release 1.1 in build/handoff, from its layouts
-handoff:
+handoff-1.1:
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-views-top
 	$(MAKE) --no-print-directory eco-parasitics
@@ -234,14 +234,14 @@ eco-views-selftest:
 
 # The hand-off of release 1.0, built in its own checkout from its layouts with sign-off's
 # extraction, and the list of the files of 1.1's hand-off that differ from it
-# (flow/handoff_diff.py), in build/handoff-changes.txt.
-.PHONY: handoff-1.0-release handoff-changes handoff-diff-selftest
+# (flow/handoff_diff.py), in build/handoff-changes-1.1.txt.
+.PHONY: handoff-1.0-release handoff-changes-1.1 handoff-diff-selftest
 handoff-1.0-release: release-1.0
 	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_0) handoff LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
-handoff-changes: handoff-1.0-release
+handoff-changes-1.1: handoff-1.0-release
 	test -d build/handoff
-	python3 flow/handoff_diff.py --new build/handoff --old $(RELEASE_1_0)/build/handoff --out build/handoff-changes.txt
+	python3 flow/handoff_diff.py --new build/handoff --old $(RELEASE_1_0)/build/handoff --out build/handoff-changes-1.1.txt
 
 handoff-diff-selftest:
 	python3 tests/cases/handoff_diff/selftest.py

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Cases for flow/handoff_diff.py: each folder pair must give the states listed, and a
-truncated GDS must fail the script. Exit 1 on any case that comes out otherwise."""
+"""Cases for flow/handoff_diff.py: each folder pair must give the states listed, against the
+older folder and against its manifest, and a truncated GDS, a missing folder and a broken
+manifest must fail the script. Exit 1 on any case that comes out otherwise."""
 import os
 import struct
 import subprocess
@@ -30,8 +31,8 @@ def write(root, path, data):
         stream.write(data)
 
 
-def run(new, old):
-    result = subprocess.run([sys.executable, SCRIPT, "--new", new, "--old", old], capture_output=True, text=True)
+def run(new, old, option="--old"):
+    result = subprocess.run([sys.executable, SCRIPT, "--new", new, option, old], capture_output=True, text=True)
     states = {}
     for line in result.stdout.splitlines():
         words = line.split()
@@ -68,6 +69,22 @@ def main():
             if states.get(path) != state:
                 print(f"FAIL {path}: {states.get(path)}, expected {state}")
                 failures += 1
+        manifest = os.path.join(work, "old.manifest")
+        subprocess.run([sys.executable, SCRIPT, "--new", old, "--write-manifest", manifest], capture_output=True)
+        code, states, output = run(new, manifest, "--old-manifest")
+        if code != 0:
+            print(f"FAIL the good folder and manifest gave exit {code}:\n{output}")
+            failures += 1
+        for path, state in expected.items():
+            if states.get(path) != state:
+                print(f"FAIL {path} against the manifest: {states.get(path)}, expected {state}")
+                failures += 1
+        with open(manifest, "a") as stream:
+            stream.write("0123 broken line\n")
+        code, _, _ = run(new, manifest, "--old-manifest")
+        if code == 0:
+            print("FAIL a broken manifest was read")
+            failures += 1
         write(new, "a/dated.gds", gds(2026)[:-3])
         code, _, output = run(new, old)
         if code == 0:
@@ -77,7 +94,8 @@ def main():
         if code == 0:
             print("FAIL a missing folder was read")
             failures += 1
-    print(f"handoff-diff-selftest: {len(expected) + 2 - failures} of {len(expected) + 2} cases as expected")
+    cases = 2 * len(expected) + 3
+    print(f"handoff-diff-selftest: {cases - failures} of {cases} cases as expected")
     return 1 if failures else 0
 
 
