@@ -1,6 +1,7 @@
 LEVELS := sdu_slice sdu_tracker sdu_top
-# the speed grade that synthesis and layout build: empty for 800 MHz, _900 for 900 MHz
-GRADE ?=
+# The speed grade that synthesis, layout, sign-off and the checks take: _900 for the 900 MHz
+# grade of release 2.0, which this tree holds, empty for the 800 MHz grade of release 1.1.
+GRADE ?= _900
 export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
@@ -12,8 +13,8 @@ SHELL := /bin/bash
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the slice's netlist and DEF after global placement, named by the layout fragments
-PLACED_SLICE_NETLIST ?= build/layout/sdu_slice/placed.v
-PLACED_SLICE_DEF ?= $(CURDIR)/build/layout/sdu_slice/placed.def
+PLACED_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/placed.v
+PLACED_SLICE_DEF ?= $(CURDIR)/build/layout$(GRADE)/sdu_slice/placed.def
 
 .PHONY: all synth equiv early function ci ci-steps signoff signoff-1.1
 all: synth
@@ -46,19 +47,16 @@ SIGNOFF_FLAGS ?=
 function: $(foreach level,$(LEVELS),function-$(level))
 
 function-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*.function
+	signoff run signoff/$*$(GRADE).toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*$(GRADE).function
 
 # constraints and taps before routing: the slice on its placed DEF, the others on their netlists
 early: $(foreach level,$(LEVELS),early-$(level))
 
 early-sdu_slice: $(PLACED_SLICE_DEF)
-	signoff run signoff/sdu_slice.toml -j $(SIGNOFF_CORES) --early $(PLACED_SLICE_DEF)
-
-early-sdu_tracker: eco-synth
-	signoff run signoff/sdu_tracker.toml -j $(SIGNOFF_CORES) --early $(ECO_TRACKER_NETLIST)
+	signoff run signoff/sdu_slice$(GRADE).toml -j $(SIGNOFF_CORES) --early $(PLACED_SLICE_DEF)
 
 early-%: $(SYNTH_DIR)/%/synth.v
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$*/synth.v
+	signoff run signoff/$*$(GRADE).toml -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$*/synth.v
 
 floorplan-check:
 	python3 flow/check_floorplan.py --chains
@@ -92,21 +90,20 @@ OWN_CHECKS_1_1 := fourstate scan scan-broken netlist-latency netlist-latency-bro
 	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest handoff-diff-selftest
 
 signoff-1.1:
-	$(MAKE) eco-layout
+	$(MAKE) eco-layout GRADE=
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in $(OWN_CHECKS_1_1); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
-	$(MAKE) --no-print-directory handoff-1.1 HANDOFF_SIGNOFF=whole || { echo "FAIL handoff-1.1"; status=1; }; \
-	$(MAKE) --no-print-directory handoff-changes-1.1 || { echo "FAIL handoff-changes-1.1"; status=1; }; \
+	for check in $(OWN_CHECKS_1_1); do $(MAKE) --no-print-directory $$check GRADE= $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
+	$(MAKE) --no-print-directory handoff-1.1 GRADE= HANDOFF_SIGNOFF=whole || { echo "FAIL handoff-1.1"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-changes-1.1 GRADE= || { echo "FAIL handoff-changes-1.1"; status=1; }; \
 	exit $$status
 
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.
-CI_STEPS := function-sdu_slice function-sdu_tracker function-sdu_top synth eco-synth place-slice placed-equiv \
+CI_STEPS := function-sdu_slice function-sdu_tracker function-sdu_top synth place-slice placed-equiv \
 	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest handoff-diff-selftest
 CI_JOBS ?= 4
 
-ci-early-sdu_tracker: ci-eco-synth
 ci-place-slice: ci-synth
 ci-placed-equiv ci-early-sdu_slice ci-floorplan-check: ci-place-slice
 ci-early-sdu_tracker ci-early-sdu_top ci-guards-selftest: ci-synth

@@ -9,7 +9,7 @@ guard_message_unconstrained := FLW-0977.*input ports missing set_input_delay.*un
 .PHONY: guards-selftest
 guards-selftest: $(addprefix guard-case-,$(GUARD_CASES))
 
-guard-case-%: build/synth/sdu_slice/synth.v
+guard-case-%: $(SYNTH_DIR)/sdu_slice/synth.v
 	rm -rf $(GUARDS)/$* && mkdir -p $(GUARDS)/$*
 	if $(MAKE) --no-print-directory place-slice LAYOUT_BUILD=$(GUARDS)/$* \
 		sdu_slice_SDC=$(CURDIR)/tests/cases/constraints/sdu_slice_$*.sdc > $(GUARDS)/$*/run.log 2>&1; then \
