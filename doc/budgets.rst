@@ -6,9 +6,11 @@ the partitions with wires and repeaters of its own. A path that crosses a
 partition boundary therefore starts at a register in one partition, leaves it
 through a port, runs over a top wire and ends at a register in another
 partition or in the top. Each partition is closed on its own against the
-budgets below, so that every such path closes at 1.25 ns when the levels are
-assembled. The same budgets hold for all four slices, since they are derived
-for the longest top wire.
+budgets below, so that every such path closes at 1.111 ns, the period of the
+900 MHz grade, when the levels are assembled. The same budgets hold for all
+four slices, since they are derived for the longest top wire. The 800 MHz
+grade of release 1.1 used the same derivation at 1.25 ns, with 755 ps where
+this grade has 671 ps.
 
 Budgets count from the mean clock arrival at the partition's registers, as the
 top-level port budgets do. The top's clock tree delivers ``clk`` to the
@@ -18,24 +20,24 @@ up, and a budget then needs no allowance for insertion delay.
 Core clock
 ----------
 
-A path between two partitions has 1250 ps less the setup uncertainty of 40
-ps, which leaves 1210 ps. The longest top wire between two partitions runs
+A path between two partitions has 1111 ps less the setup uncertainty of 40
+ps, which leaves 1071 ps. The longest top wire between two partitions runs
 straight down from the tracker's south edge to slice 3's north edge, about
 238 um on the outline of placed-08. With ``BUFx4_ASAP7_75t_R`` repeaters about
 80 um apart on M7 (12.5 ohm and 0.147 fF per um), one stage drives about 12 fF
 of wire in some 55 ps at the slow corner and adds about 6 ps of wire delay, so
 the three stages take about 180 ps. This estimate, made before routing, set the
-budget, which allows 300 ps for the wire to cover detours, the crowded M6
-crossings and the 5% derate. The routed paths between partitions are timed in
-the section Flat slack.
+budget, which allows 271 ps for the wire to cover detours, the crowded M6
+crossings and the 5% derate (300 ps at 1.25 ns). The routed paths between
+partitions are timed in the section Flat slack.
 
-The remaining 910 ps are split evenly, 455 ps inside each partition. A
+The remaining 800 ps are split evenly, 400 ps inside each partition. A
 partition output is then given an output delay of the wire and the far
-partition's share, 300 + 455 = 755 ps, and a partition input an input delay of
-the near partition's share and the wire, 455 + 300 = 755 ps. The two shares
-and the wire add up to 1210 ps exactly.
+partition's share, 271 + 400 = 671 ps, and a partition input an input delay of
+the near partition's share and the wire, 400 + 271 = 671 ps. The two shares
+and the wire add up to 1071 ps exactly.
 
-A registered port needs about 200 ps of its 455 ps (estimate): a
+A registered port needs about 200 ps of its 400 ps (estimate): a
 clock-to-output of about 110 ps for ``DFFHQNx2`` at the slow corner, 50 ps for
 the port buffer, local wire, and up to 30 ps between the port register's clock
 and the mean arrival. The rest is margin for placement and for hold buffers at
@@ -43,7 +45,7 @@ the inputs.
 
 Ports between a partition and the top's own logic use the same budget. On the
 top's side such a path has the wire share and the far partition's share
-together, 755 ps, for its wire and logic. These wires can be longer than the
+together, 671 ps, for its wire and logic. These wires can be longer than the
 longest one between partitions: the tracker's ``retired``, ``stall_pending``,
 ``error`` and ``lim_pending`` pins sit on its west edge near the north end of
 the die, and a register of the top placed in the south band lies about 330 um
@@ -58,8 +60,10 @@ The slices' bank ports and the tracker's L2 ports reach the top's pins through
 short stubs across the edge channel. The specification gives these pins 500 ps
 (``bankk_``) and 650 ps (``l2_``) outside the unit. The stub and the top's
 port buffer are allowed 50 ps, so the partition budgets are 550 ps for the bank
-port and 700 ps for the L2 port. Inside the partition 660 ps and 510 ps
-remain.
+port and 700 ps for the L2 port, as at 1.25 ns, since the external delays
+stay as the specification gives them. Inside the partition 561 ps and 411 ps
+remain, where 1.1 had 700 and 550 ps, so the tracker's L2 request outputs
+carry the tightest budget of the grade.
 
 Shift mode
 ----------
@@ -104,27 +108,27 @@ assembled design is in the section Flat slack.
        ``st_data``, ``st_mask``, ``lim_sq``
      - slice
      - top
-     - 755
+     - 671
      -
      - longest top wire
    * - ``st_credit``, ``stall_sq``
      - slice
      - top
      -
-     - 755
+     - 671
      - longest top wire
    * - ``req_valid``, ``req_close``, ``req_epoch``, ``req_buffer``,
        ``req_line``, ``done_valid``, ``done_buffer``, ``drained``
      - slice
      - tracker
      -
-     - 755
+     - 671
      - longest top wire
    * - ``req_credit``, ``grant_valid``, ``grant_buffer``, ``grant_way``,
        ``revoke_mask``, ``hold_mask``, ``released``
      - slice
      - tracker
-     - 755
+     - 671
      -
      - longest top wire
    * - ``bank_valid``, ``bank_set``, ``bank_way``, ``bank_half``,
@@ -143,14 +147,14 @@ assembled design is in the section Flat slack.
    * - ``scan_in``, ``scan_out``
      - slice
      - top
-     - 755
-     - 755
+     - 671
+     - 671
      - longest top wire
    * - ``req_valid``, ``req_close``, ``req_epoch``, ``req_buffer``,
        ``req_line``, ``done_valid``, ``done_buffer``, ``drained``
      - tracker
      - slices
-     - 755
+     - 671
      -
      - longest top wire
    * - ``req_credit``, ``grant_valid``, ``grant_buffer``, ``grant_way``,
@@ -158,19 +162,19 @@ assembled design is in the section Flat slack.
      - tracker
      - slices
      -
-     - 755
+     - 671
      - longest top wire
    * - ``rst_n``, ``lim_pending``
      - tracker
      - top
-     - 755
+     - 671
      -
      - longest top wire
    * - ``retired``, ``stall_pending``, ``error``
      - tracker
      - top
      -
-     - 755
+     - 671
      - longest top wire
    * - ``l2_req_credit``, ``l2_ack_valid``, ``l2_ack_id``, ``l2_ack_way``,
        ``l2_prb_valid``, ``l2_prb_line``, ``l2_agent_ready``
@@ -189,8 +193,8 @@ assembled design is in the section Flat slack.
    * - ``scan_in``, ``scan_out``
      - tracker
      - top
-     - 755
-     - 755
+     - 671
+     - 671
      - longest top wire
    * - ``scan_en``, ``scan_mode``
      - both
