@@ -5,7 +5,8 @@ Before design work the plan was reviewed against the requirements, and each
 fault was shown by a concrete failing case. Rows DR1 to DR13 are the findings
 of that review. Rows R1 to R4 come from a second reading of the plan against the
 interface specification, and row R5 from the failing case behind the change of
-release 1.1. The plan and the specification carry every fix below.
+release 1.1. Rows DR14 to DR16 come from the review of the plan for the 900 MHz
+grade of release 2.0. The plan and the specification carry every fix below.
 A covering run is named as the testbench runs it (``test=...``). The message
 model and the pipeline model are the two protocol models.
 
@@ -179,3 +180,39 @@ model and the pipeline model are the two protocol models.
        oldest waiting epoch (release 1.1).
      - ``test=l2_order``
      - fixed in 1.1
+   * - DR14
+     - The first plan for the grade scaled the external delays of the core-clock
+       ports with the period (400, 444 and 578 ps at 1.111 ns), which relaxes the
+       specification's 450, 500 and 650 ps. At those 650 ps the tracker's L2
+       request outputs, about 447 ps to the pin in 1.1, miss by about 26 ps
+       (-25.9 ps at sign-off in run grade-01).
+     - serious
+     - The external delays stay at the specification's values, so the
+       neighbours' timing is unchanged. The tracker keeps its 700 ps budget at
+       its L2 pins and closes its L2 outputs in 411 ps, synthesized and laid out
+       for the grade.
+     - sign-off timing of ``sdu_top_900``, the flat port table at 1.111 ns
+     - fixed in 2.0
+   * - DR15
+     - At 900 MHz the top's static drop, 1.77% at 142.4 mW in 1.1 and mostly
+       the SRAM models' clock-pin energy, rises to about 1.94% at 156 mW
+       (run grade-01), against the top's 2% share, and the chip's allowance for
+       its own grid shrinks with it.
+     - serious
+     - Each SRAM port's clock is gated by its enable inside the SRAM wrapper, so
+       a macro's clock pins toggle only in cycles that use them.
+     - sign-off ``ir`` at every ``_900`` level, and the chip allowance in the
+       integration notes
+     - fixed in 2.0
+   * - DR16
+     - The first plan left the eighth cycle of the release latency free for a
+       register on the release broadcast. The slices take grants, revokes,
+       close masks and the release mask through the same number of stages, so
+       the register would go on the grant bus as well and add a cycle to each
+       pending-line entry's life: about 1,623 stores per 1,000 cycles with one
+       store per line, below the floor of 1,676.
+     - serious
+     - No stage is added on the release broadcast. It fails nowhere at 1.111 ns
+       (run grade-01), and the eighth cycle stays margin.
+     - ``test=new_line``, ``test=latency`` on RTL and on the routed netlists
+     - fixed in 2.0
