@@ -61,8 +61,8 @@ short stubs across the edge channel. The specification gives these pins 500 ps
 (``bankk_``) and 650 ps (``l2_``) outside the unit. The stub and the top's
 port buffer are allowed 50 ps, so the partition budgets are 550 ps for the bank
 port and 700 ps for the L2 port, as at 1.25 ns, since the external delays
-stay as the specification gives them. Inside the partition 561 ps and 411 ps
-remain, where 1.1 had 700 and 550 ps, so the tracker's L2 request outputs
+stay as the specification gives them. Inside the partition 521 ps and 371 ps
+remain, where 1.1 had 660 and 510 ps, so the tracker's L2 request outputs
 carry the tightest budget of the grade.
 
 Shift mode

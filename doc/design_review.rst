@@ -189,7 +189,7 @@ model and the pipeline model are the two protocol models.
      - serious
      - The external delays stay at the specification's values, so the
        neighbours' timing is unchanged. The tracker keeps its 700 ps budget at
-       its L2 pins and closes its L2 outputs in 411 ps, synthesized and laid out
+       its L2 pins and closes its L2 outputs in 371 ps, synthesized and laid out
        for the grade.
      - sign-off timing of ``sdu_top_900``, the flat port table at 1.111 ns
      - fixed in 2.0

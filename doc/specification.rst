@@ -25,8 +25,9 @@ after every store of every earlier epoch is either written to its bank or held
 in a line that the unit owns and will not give up. Stores of one epoch reach
 the banks in any order, except that stores to one line keep program order.
 
-The unit is built in ASAP7 for 800 MHz (1.25 ns). Setup is to be signed off at
-SS, 0.63 V, 100 C with 5% OCV, and hold at FF as well. The latest synthesis
+The unit is built in ASAP7 for 900 MHz (1.111 ns), the speed grade of release
+2.0; release 1.1 is the same design for 800 MHz (1.25 ns). Setup is to be
+signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as well. The latest synthesis
 gives 115,574 standard cells and 20 SRAM macros in five partitions of two
 kinds, against about 123,000 cells in the plan. The ports, the registers and
 every rule that is seen at them are given in the interface specification. This
@@ -560,7 +561,10 @@ and one write port with separate clocks, a bit write mask, 8.36 x 28 um, pins on
 one long edge on M4). One holds the store data, 64 words for up to 64
 store-queue entries (33 are used), written with the full mask. Four hold the
 line buffers, 32 lines of 64 bytes, written under the byte mask of each store.
-Both clocks of every macro are ``clk``.
+Both clocks of every macro are ``clk``, each gated by its port's enable inside
+the wrapper, so that a macro's clock pins, which take most of the unit's power,
+toggle only in the cycles that read or write it. ``scan_mode`` holds both
+clocks on.
 
 Every macro sits behind the wrapper ``sdu_sram_64x64``. The testbench uses a
 behavioural model of the macro, written for the project with the LEF's pin
@@ -582,10 +586,10 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-``clk`` (800 MHz) enters at the middle of the west edge. The partitions' clock
+``clk`` (900 MHz) enters at the middle of the west edge. The partitions' clock
 pins sit on their west edges, at the same place in each slice. Each partition
-builds its own tree from its clock pin, and the SRAM clock pins join the
-register tree of their slice. The partition's timing view gives the mean clock
+builds its own tree from its clock pin, and the clock gates of the SRAM ports
+are sinks of the register tree of their slice. The partition's timing view gives the mean clock
 arrival at its registers as its clock tree path.
 
 The top builds one tree from ``clk`` to its own registers, its clock gates and
@@ -717,7 +721,7 @@ Modes
      - ``scan_mode``
      - port delays
    * - ``func``
-     - 1.25 ns
+     - 1.111 ns
      - 10 ns
      - 0
      - 0
@@ -1218,35 +1222,36 @@ for setup and 8 ps for hold.
      - what the time inside holds
    * - ``cmt_*``
      - 450 ps
-     - 760 ps
+     - 621 ps
      - pin to the commit input register in the west strip, or credit
        register to pin
    * - ``bankk_*``
      - 500 ps
-     - 710 ps
-     - slice bank register to the top's east pin (660 ps in the slice, 50 ps
+     - 571 ps
+     - slice bank register to the top's east pin (521 ps in the slice, 50 ps
        top stub)
    * - ``l2_*``
      - 650 ps
-     - 560 ps
-     - tracker register to the top's north pin (510 ps in the tracker, 50 ps
+     - 421 ps
+     - tracker register to the top's north pin (371 ps in the tracker, 50 ps
        top stub)
    * - ``apb_*``, ``scan_*``
      - 5 ns
      - 4.96 ns
      - south band logic, against ``pclk`` or the shift clock
    * - partition to partition
-     - 755 ps at each partition
-     - 455 ps in each partition
-     - 455 ps to leave the launching partition, 300 ps of top wire and skew,
-       455 ps to reach the capturing register
+     - 671 ps at each partition
+     - 400 ps in each partition
+     - 400 ps to leave the launching partition, 271 ps of top wire and skew,
+       400 ps to reach the capturing register
 
-The partition figures follow from 455 + 300 + 455 + 40 = 1,250 ps. A partition
-port's external delay is the other two shares, 300 + 455 = 755 ps. Ports that
+The partition figures follow from 400 + 271 + 400 + 40 = 1,111 ps. A partition
+port's external delay is the other two shares, 271 + 400 = 671 ps. Ports that
 pass straight to a top pin get the top's budget plus the 50 ps stub (550 ps for
 the bank ports and 700 ps for the L2 ports). On the launching side a DFFHQNx1
 (RVT, SS) takes about 90 to 110 ps from clock to output at 3 to 6 fF, which
-leaves about 350 ps of the 455 ps for logic and wire. In shift mode every
+leaves about 300 ps of the 400 ps for logic and wire. At 800 MHz (release 1.1)
+the same derivation gave 455 + 300 + 455 + 40 = 1,250 ps and 755 ps. In shift mode every
 partition port has 5.3 ns, the top's 5 ns plus the longest top wire.
 
 Every input has a minimum external delay of zero. At FF an input path must

@@ -215,7 +215,8 @@ Plan
      - the SRAM's clock behind its own gate (see IR), a one-hot read address
    * - tracker's L2 request outputs (DR14)
      - the tracker's budget keeps 700 ps at its L2 pins, 650 ps outside and 50 ps for the
-       top's stubs, so the tracker must close its output paths in 411 ps on its own
+       top's stubs, so the tracker must close its output paths in 371 ps on its own
+       (1,111 ps less 700 ps and the 40 ps uncertainty)
      - the output registers placed at the north edge, upsized output buffers
    * - release broadcast (DR16)
      - none: it does not fail, and no stage is added
