@@ -59,7 +59,7 @@ early-%: $(SYNTH_DIR)/%/synth.v
 	signoff run signoff/$*$(GRADE).toml -j $(SIGNOFF_CORES) --early $(SYNTH_DIR)/$*/synth.v
 
 floorplan-check:
-	python3 flow/check_floorplan.py --chains
+	python3 flow/check_floorplan.py --chains --build build/layout$(GRADE)
 
 # The layout names the netlists by their absolute paths. Each is named here, so that make
 # does not take it for an intermediate file, which it would not build again once deleted.
