@@ -44,17 +44,25 @@ grade-baseline-signoff:
 
 # Release 2.0 laid out: every level synthesized for 1.111 ns and laid out again by the same
 # scripts in build/layout_900, in 1.1's outlines, pins, grid and M6 bands, with release 1.0
-# laid out from its commit as the start of the top's frozen check. Each part runs in turn,
-# since each reads what the one before it built.
-.PHONY: grade-layout
+# laid out from its commit as the start of the top's frozen check. Release 1.0 goes on cores
+# of its own beside the partitions; the rest runs in turn, since each part reads what the one
+# before it built.
+RELEASE_1_0_CPUS ?= 4-7
+
+.PHONY: grade-layout grade-release-1.0 grade-partitions
 grade-layout:
-	$(MAKE) --no-print-directory release-1.0
-	$(MAKE) --no-print-directory synth equiv GRADE=_900
-	$(MAKE) --no-print-directory route-slice GRADE=_900
-	$(MAKE) --no-print-directory route-tracker GRADE=_900
+	$(MAKE) --no-print-directory -j2 grade-release-1.0 grade-partitions
 	$(MAKE) --no-print-directory views GRADE=_900
 	$(MAKE) --no-print-directory route-top GRADE=_900
 	$(MAKE) --no-print-directory views-top GRADE=_900
+
+grade-release-1.0:
+	$(MAKE) --no-print-directory release-1.0 LAYOUT_CPUS=$(RELEASE_1_0_CPUS)
+
+grade-partitions:
+	$(MAKE) --no-print-directory synth equiv GRADE=_900
+	$(MAKE) --no-print-directory route-slice GRADE=_900
+	$(MAKE) --no-print-directory route-tracker GRADE=_900
 
 # The neighbours and the chip floorplan are laid out from 1.1's top: its abstract's outline and
 # pins, its pin orders and its external delays must stay as they are. 1.1's top is 1.0's byte
