@@ -15,6 +15,22 @@ sdu_slice,setup_slack_ns,0.04835
 sdu_slice,synth_cells,22468
 sdu_slice,timed_endpoints,30885
 sdu_slice,wire_length_um,188024
+sdu_slice_900,bench_commit_stores_per_kcycle,2000
+sdu_slice_900,bench_low_credit_release_delay_cycles,75
+sdu_slice_900,bench_new_line_stores_per_kcycle,1692
+sdu_slice_900,bench_release_latency_cycles,7
+sdu_slice_900,cell_area_um2,4644.14
+sdu_slice_900,core_area_um2,10487.1
+sdu_slice_900,die_area_um2,10487.1
+sdu_slice_900,excepted_endpoints,0
+sdu_slice_900,exceptions,4
+sdu_slice_900,hold_slack_ns,0.006821
+sdu_slice_900,period_ns,1.111
+sdu_slice_900,power_mw,16.9254
+sdu_slice_900,setup_slack_ns,0.050995
+sdu_slice_900,synth_cells,23103
+sdu_slice_900,timed_endpoints,30905
+sdu_slice_900,wire_length_um,181686
 sdu_top,bench_commit_stores_per_kcycle,2000
 sdu_top,bench_low_credit_release_delay_cycles,75
 sdu_top,bench_new_line_stores_per_kcycle,1692
@@ -32,6 +48,23 @@ sdu_top,setup_slack_ns,0.113137
 sdu_top,synth_cells,7081
 sdu_top,timed_endpoints,17497
 sdu_top,wire_length_um,247392
+sdu_top_900,bench_commit_stores_per_kcycle,2000
+sdu_top_900,bench_low_credit_release_delay_cycles,75
+sdu_top_900,bench_new_line_stores_per_kcycle,1692
+sdu_top_900,bench_release_latency_cycles,7
+sdu_top_900,cell_area_um2,2338.3
+sdu_top_900,core_area_um2,61524.4
+sdu_top_900,die_area_um2,62403.4
+sdu_top_900,excepted_endpoints,914
+sdu_top_900,exceptions,21
+sdu_top_900,hold_slack_ns,0.007295
+sdu_top_900,max_delays_ns,11.111
+sdu_top_900,period_ns,1.111
+sdu_top_900,power_mw,76.1024
+sdu_top_900,setup_slack_ns,0.078445
+sdu_top_900,synth_cells,7015
+sdu_top_900,timed_endpoints,17497
+sdu_top_900,wire_length_um,246494
 sdu_tracker,bench_commit_stores_per_kcycle,2000
 sdu_tracker,bench_low_credit_release_delay_cycles,75
 sdu_tracker,bench_new_line_stores_per_kcycle,1692
@@ -48,3 +81,19 @@ sdu_tracker,setup_slack_ns,0.038422
 sdu_tracker,synth_cells,20689
 sdu_tracker,timed_endpoints,17219
 sdu_tracker,wire_length_um,176511
+sdu_tracker_900,bench_commit_stores_per_kcycle,2000
+sdu_tracker_900,bench_low_credit_release_delay_cycles,75
+sdu_tracker_900,bench_new_line_stores_per_kcycle,1692
+sdu_tracker_900,bench_release_latency_cycles,7
+sdu_tracker_900,cell_area_um2,3568.37
+sdu_tracker_900,core_area_um2,6117.48
+sdu_tracker_900,die_area_um2,6117.48
+sdu_tracker_900,excepted_endpoints,0
+sdu_tracker_900,exceptions,4
+sdu_tracker_900,hold_slack_ns,0.005497
+sdu_tracker_900,period_ns,1.111
+sdu_tracker_900,power_mw,3.66685
+sdu_tracker_900,setup_slack_ns,0.036726
+sdu_tracker_900,synth_cells,20187
+sdu_tracker_900,timed_endpoints,17219
+sdu_tracker_900,wire_length_um,172223
