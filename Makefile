@@ -1,6 +1,7 @@
 LEVELS := sdu_slice sdu_tracker sdu_top
 # The speed grade that synthesis, layout, sign-off and the checks take: _900 for the 900 MHz
-# grade of release 2.0, which this tree holds, empty for the 800 MHz grade of release 1.1.
+# grade of release 2.0, which this tree holds. Release 1.1, the 800 MHz grade, builds from its
+# commit; its constraints and sign-off configurations stay here for make grade-baseline.
 GRADE ?= _900
 export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
@@ -16,7 +17,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PLACED_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/placed.v
 PLACED_SLICE_DEF ?= $(CURDIR)/build/layout$(GRADE)/sdu_slice/placed.def
 
-.PHONY: all synth equiv early function ci ci-steps signoff signoff-1.1
+.PHONY: all synth equiv early function ci ci-steps signoff
 all: synth
 
 include flow/stamps.mk
@@ -83,19 +84,6 @@ signoff:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check GRADE=_900 || { echo "FAIL $$check"; status=1; }; done; \
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=whole || { echo "FAIL handoff"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-changes || { echo "FAIL handoff-changes"; status=1; }; \
-	exit $$status
-
-# Release 1.1 as its release build made it, on this tree's sources, which are 1.1's
-OWN_CHECKS_1_1 := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
-	flat-timing flat-selftest pin-order-selftest guards-selftest eco-views eco-views-selftest handoff-diff-selftest
-
-signoff-1.1:
-	$(MAKE) eco-layout GRADE=
-	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in $(OWN_CHECKS_1_1); do $(MAKE) --no-print-directory $$check GRADE= $(ECO_CHECK_VARS) || { echo "FAIL $$check"; status=1; }; done; \
-	$(MAKE) --no-print-directory handoff-1.1 GRADE= HANDOFF_SIGNOFF=whole || { echo "FAIL handoff-1.1"; status=1; }; \
-	$(MAKE) --no-print-directory handoff-changes-1.1 GRADE= || { echo "FAIL handoff-changes-1.1"; status=1; }; \
 	exit $$status
 
 # Every step runs and leaves its log in build/ci, steps that need another wait
