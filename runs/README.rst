@@ -40,3 +40,13 @@ release build clean-03; tracker-09 counts its congestion as the entries of the g
 report after repair, and top-21 leaves the global-route columns empty, since the ECO did not
 route the top again. ``clean-03.rst`` records that release build: ``make signoff`` with
 the release bars from a fresh checkout of release 1.1's commit.
+
+Release 2.0 is the 900 MHz grade. ``grade-01.rst`` records release 1.1's layouts timed at
+1.111 ns with the failing endpoints sorted by class, with power and IR at the new period, and
+the plan. ``grade-02.rst`` records the grade's layouts (slice-13, tracker-10 and top-22),
+synthesized for 1.111 ns and laid out by 1.1's scripts in the working checkout, and the RTL
+restructuring that was tried and left out. Their rows give sign-off's slacks at 1.111 ns
+with the grade's constraints, the flow's slack after the repair at global route, and the
+global-route edges over capacity after that repair. ``clean-04.rst`` records the release
+build of release 2.0. ``handoff-1.1.sha256`` is the manifest of 1.1's hand-off against which
+``make handoff-changes`` compares 2.0's.

@@ -40,3 +40,6 @@ top-19,sdu_top,synthesis,routed,116.5,0.0,8.3,0.0,,,0,,top-18.rst
 top-20,sdu_top,synthesis,routed,158.7,0.0,8.6,0.0,150.7,11,0,2385.9,top-18.rst
 tracker-09,sdu_tracker,synthesis,routed,38.4,0.0,6.0,0.0,19.0,22,0,3519.5,eco-01.rst
 top-21,sdu_top,synthesis,routed,113.1,0.0,8.6,0.0,,,0,2385.9,eco-01.rst
+slice-13,sdu_slice,synthesis,routed,51.0,0.0,6.8,0.0,25.6,1,0,4644.1,grade-02.rst
+tracker-10,sdu_tracker,synthesis,routed,36.7,0.0,5.5,0.0,18.5,134,0,3568.4,grade-02.rst
+top-22,sdu_top,synthesis,routed,78.4,0.0,7.3,0.0,44.2,10,0,2338.3,grade-02.rst
