@@ -9,13 +9,12 @@ scan network on its south edge. The ports and the rules that hold at them are
 given in the interface specification. These notes give what the chip needs to
 place, connect, clock, reset, test and power the block.
 
-These notes describe release 1.1, built from commit e6fe1b2 in the release
-build clean-03. Release 1.1 changes the tracker partition only, and keeps the block's
-outline, pins, abstract, pin files and budgets of release 1.0 (commit 867186e), whose
-routed top (top-20) it keeps as it is. The figures below name the run that made them: the
-slices are those of slice-12, the tracker is that of tracker-09, and the top's own layout
-is that of top-20, which the ECO run top-21 left unchanged. How to check out either
-release is told in Releases below.
+These notes describe release 2.0, the 900 MHz grade of the block, built from commit
+5f5ccb5 in the release build clean-04. It is the block of release 1.1 (800 MHz) for the
+chip's faster bin, laid out again for the same chip floorplan: the top keeps 1.1's outline,
+pins, pin orders and external delays. The figures below name the run that made them: the
+slices are those of slice-13, the tracker that of tracker-10 and the top that of top-22
+(run record grade-02). How to check out each release is told in Releases below.
 
 Releases
 --------
@@ -24,26 +23,59 @@ Releases
    :header-rows: 1
 
    * - release
+     - grade
      - commit
      - release build
      - check out with
+   * - 2.0
+     - 900 MHz
+     - 5f5ccb5abf510321136001c4a369bf363f168465
+     - clean-04
+     - ``git checkout 5f5ccb5``
    * - 1.1
+     - 800 MHz
      - e6fe1b274be4761f6cb0b07795df88ad366a7294
      - clean-03
      - ``git checkout e6fe1b2``
    * - 1.0
+     - 800 MHz
      - 867186e599598828d0ac3ebcaf434a2e4a9f3b18
      - clean-02
      - ``git checkout 867186e``
 
 A release is named by its commit, which every clone of the repository holds; a tag may
 not come with a clone. ``make signoff`` from a fresh checkout of a release's commit with an
-empty build folder builds that release's layouts and hand-off. In a checkout of 1.1,
-``make release-1.0`` also lays out 1.0 from its commit into ``build/release-1.0``, and
-``make handoff-1.0-release`` builds 1.0's hand-off there.
+empty build folder builds that release's layouts and hand-off. In a checkout of 2.0,
+``make release-1.0`` also lays out 1.0 from its commit into ``build/release-1.0``; 1.0's
+routed top, which 1.1 kept byte for byte, is the start of 2.0's frozen check.
 
-Changes since release 1.0
--------------------------
+Changes in release 2.0
+----------------------
+
+Release 2.0 runs ``clk`` at 1.111 ns (900 MHz) in ``func``. Everything else that the chip
+sees is kept:
+
+* The ports, their protocols and every rule of the interface specification are those of
+  1.1, L2 requests oldest epoch first included. The release latency stays at 7 cycles, the
+  throughput at 2,000 stores per 1,000 cycles in the workload and 1,692 with one store per
+  line, and the release delay with one L2 request credit per lane at 75 cycles.
+* The block's outline (176.64 x 353.28 um), its pins (shapes, layers and edges), its pin
+  files and its external delays (450, 500 and 650 ps on the core-clock ports, 5 ns on the
+  APB and scan ports) are those of 1.1, so the neighbours' layouts and timing stand as
+  they are. Sign-off's frozen check of the top against 1.1's routed top passes on ports,
+  pins, pin order and outline, and ``make grade-interface`` finds the abstract's pins, the
+  pin files and the external delays of the constraints equal to 1.1's.
+* The abstract's obstructions are new: the top was laid out again inside, so its metal on
+  M1 to M7 lies elsewhere. As in 1.1, the block is judged with nothing of the chip routed
+  over it below M8.
+* The scan chains keep their lengths of 1.1 (see Scan).
+
+What changes for the chip is the clock, the timing views and the power. Each SRAM port's
+clock is now gated by its enable inside the block, so the block draws about half its power
+of 1.1 at a higher clock (see Power), and every level was synthesized and laid out again.
+
+Changes in release 1.1
+----------------------
 
 Release 1.1 changes the order in which the block asks the L2 for ownership. In 1.0 the
 tracker took its four entry banks' requests in round-robin order, whatever their epoch, so
@@ -580,7 +612,7 @@ the two ends of the edge in the order of the rows (``from_x``, ``from_y``,
 Clocks
 ------
 
-``clk`` (800 MHz) enters on M4 at the middle of the west edge, and ``pclk``
+``clk`` (900 MHz) enters on M4 at the middle of the west edge, and ``pclk``
 (100 MHz, asynchronous to ``clk``) on M5 on the south edge. The top's clock tree
 carries ``clk`` to its own 2,904 registers and to the clock pin of each
 partition, where the partition's own tree continues. Each partition's timing
@@ -678,19 +710,19 @@ the SRAMs). Sign-off checks both at SS, TT and FF. The clock uncertainty is
      - ``clk``
      - 450
      - 0
-     - 760
+     - 621
    * - ``bankk_*``, inputs and outputs
      - east
      - ``clk``
      - 500
      - 0
-     - 710
+     - 571
    * - ``l2_*``, inputs and outputs
      - north
      - ``clk``
      - 650
      - 0
-     - 560
+     - 421
    * - ``apb_*``, inputs and outputs
      - south
      - ``pclk``
@@ -708,7 +740,7 @@ the SRAMs). Sign-off checks both at SS, TT and FF. The clock uncertainty is
      - none
      -
      -
-     - at most 1,250 from the pin, no hold check
+     - at most 1,111 from the pin, no hold check
    * - ``presetn``
      - south
      - none
@@ -909,7 +941,7 @@ release 1.1.
    * - ``func``
      - 0
      - 0
-     - 1.25 ns
+     - 1.111 ns
      - 10 ns
    * - ``shift``
      - 1
