@@ -629,33 +629,31 @@ the budgets to hold as stated. The timing views of the hand-off give each
 clock's mean register arrival as its clock tree path, so a clock tree builder
 that reads them balances the pin by it.
 
-.. list-table:: ``clk`` arrival in the routed top (top-20), ps
+.. list-table:: ``clk`` arrival in the routed top (top-22), ps
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - mean arrival at the top's 2,904 ``clk`` registers
-     - 267.0
-     - 170.6
+     - 248.5
+     - 158.6
    * - earliest and latest of those registers
-     - 253.8 and 283.1
-     - 158.2 and 188.2
+     - 235.8 and 266.9
+     - 147.8 and 174.8
    * - spread
-     - 29.3
-     - 30.0
+     - 31.1
+     - 27.0
    * - arrival at the clock pins of the four slices
-     - 59.8 to 64.2
-     - 38.8 to 43.0
+     - 73.0 to 82.7
+     - 50.2 to 59.9
    * - arrival at the tracker's clock pin
-     - 88.7
-     - 61.1
+     - 70.0
+     - 49.3
 
-top-20 is the routed top built on the partitions of slice-12 and tracker-08,
-whose own trees add the following mean arrival at their registers, counted
-from their clock pins. Release 1.1 keeps the top's tree of top-20 and replaces
-the tracker by tracker-09, whose tree adds 8.3 ps more at SS; sign-off of the
-top (top-21) holds every level's port registers within its bound with it.
+top-22 is the routed top built on the partitions of slice-13 and tracker-10, whose own trees
+add the following mean arrival at their registers, counted from their clock pins (sign-off's
+figures of the partitions' whole runs). The SRAMs' clock gates are sinks of the slice's tree.
 
 .. list-table:: Partition insertion, ps
    :header-rows: 1
@@ -666,22 +664,17 @@ top (top-21) holds every level's port registers within its bound with it.
      - FF
      - run
    * - ``sdu_slice``
-     - 197.6
-     - 149.5
-     - 123.6
-     - sign-off of slice-12
-   * - ``sdu_tracker``, release 1.1
-     - 187.5
-     - 141.7
-     - 116.8
-     - sign-off of tracker-09
-   * - ``sdu_tracker``, release 1.0
-     - 179.2
-     - 134.2
-     - 109.7
-     - sign-off of tracker-08
+     - 174.8
+     - 129.1
+     - 104.7
+     - sign-off of slice-13
+   * - ``sdu_tracker``
+     - 177.6
+     - 133.2
+     - 109.6
+     - sign-off of tracker-10
 
-Sign-off holds the port registers of each level within 62.5 ps (5% of the
+Sign-off holds the port registers of each level within 55.6 ps (5% of the
 period) of that level's mean arrival. The SDC marks the mean by the register
 whose arrival is nearest to it, given as ``-reference_pin`` of every port delay
 (see Port budgets).
@@ -924,11 +917,11 @@ the partition and connected through the top.
 
 The scan flop has only an inverted output, so a chain of odd length (chains 3
 to 6, and chain 2 in release 1.0) delivers its pattern inverted at
-``scan_out``; chain 2 has an even length in release 1.1 and delivers its
-pattern true. ``make scan`` shifted every
-chain through the routed netlists of slice-12, tracker-09 and top-21 at its
-full length. The test program of the chip must take chain 2 at its length of
-release 1.1.
+``scan_out``; chain 2 has an even length since release 1.1 and delivers its
+pattern true. ``make scan`` shifted every chain through the routed netlists of
+slice-13, tracker-10 and top-22 at its full length. Release 2.0 keeps the chain
+lengths of 1.1, so the chip's test program for 1.1 serves 2.0; shift runs at
+10 ns in both grades.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -27,8 +27,8 @@ the banks in any order, except that stores to one line keep program order.
 
 The unit is built in ASAP7 for 900 MHz (1.111 ns), the speed grade of release
 2.0; release 1.1 is the same design for 800 MHz (1.25 ns). Setup is to be
-signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as well. The latest synthesis
-gives 115,574 standard cells and 20 SRAM macros in five partitions of two
+signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at FF as well. The synthesis for
+1.111 ns gives 119,614 standard cells and 20 SRAM macros in five partitions of two
 kinds, against about 123,000 cells in the plan. The ports, the registers and
 every rule that is seen at them are given in the interface specification. This
 document describes how the unit keeps them.
@@ -47,28 +47,29 @@ document describes how the unit keeps them.
      - ``sdu_top``
      - one
      - 7,100 of its own
-     - 7,081 of its own
+     - 7,015 of its own
      - 0
    * - tracker
      - ``sdu_tracker``
      - ``u_tracker``
      - 20,000
-     - 18,621
+     - 20,187
      - 0
    * - slice
      - ``sdu_slice``
      - ``u_slice0`` to ``u_slice3``, one master
      - 23,000 each
-     - 22,468 each
+     - 23,103 each
      - 5 each
 
-The synthesis counts are standard cells. The synthesis summary also counts the
-five SRAMs of a slice and the five partition instances of the top, and lists
-22,473 and 7,086.
+The synthesis counts are standard cells, from synthesis for 1.111 ns; the slice's
+include the ten clock gates of its SRAM ports. The synthesis summary also counts
+the five SRAMs of a slice and the five partition instances of the top, and lists
+23,108 and 7,020.
 
 The plan first put the top at about 11,000 cells of its own, from an area
 estimate of about 1,700 um2 at the average cell size of control logic. The top
-is mostly registers with little logic between them: 3,000 of its 7,081 cells are
+is mostly registers with little logic between them: 3,000 of its 7,015 cells are
 scan flops, 1,872 of them in the 16-entry commit buffer. Its cell area came
 within 11% of the estimate (1,522 um2), while its cell count came out a third
 lower. The planned size of the top is therefore 7,100 cells, the synthesized
@@ -77,7 +78,8 @@ count. No logic was added or removed to meet either figure.
 The store-queue size ``SQ_ENTRIES`` in the package ``sdu_pkg`` is 33. It moves
 the slice's size more than any other parameter, and 33 is the value from 32 to
 64 whose slice synthesis comes nearest the planned 23,000 cells. Synthesis of
-the current RTL gives these slice sizes (SRAMs included, as in the summary):
+the RTL of release 1.0 for 1.25 ns gave these slice sizes (SRAMs included, as in the
+summary), and 23,108 at 33 for 1.111 ns with the SRAM clock gates:
 
 .. list-table::
    :header-rows: 1
