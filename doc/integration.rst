@@ -776,15 +776,14 @@ its old value until at least 8 ps (the hold uncertainty) after the mean
 arrival at FF. The neighbour's hold time, and any offset between its clock and
 the block's mean, are left to the neighbour and the chip's clock tree.
 
-The margins at the pins are small. The whole sign-off of the top in release 1.1
-(top-21, in clean-03) met hold at FF by 8.6 ps, as top-20 did, near the flow's 8 ps
-margin, and that of the tracker (tracker-09) by 6.0 ps on a scan link inside it
-(tracker-08 of 1.0: 5.4 ps on ``l2_ack_id[13]``, an input with no hold budget at the
-mean arrival). Flat timing of the assembled block of release 1.1 (in clean-03, on
-slice-12, tracker-09 and top-21) found 6.0 ps at worst, on that scan link inside the
-tracker; in release 1.0 (flat-02, on slice-12, tracker-08 and top-20) it found 7.2 ps. In flat-01, on slice-11, tracker-07 and top-17, the commit inputs
-(``cmt_addr[29]``) had 1.8 ps, because the mean also counts the partitions'
-registers.
+The margins at the pins are small. The whole sign-off of the top in release 2.0
+(top-22, in clean-04) met hold by 7.3 ps, near the flow's 8 ps margin, that of the
+tracker (tracker-10) by 5.5 ps at FF on a scan link from its ``scan_in`` pin, and that of
+the slice (slice-13) by 6.8 ps at FF on a scan link inside it. Flat timing of the
+assembled block of release 2.0 is given in Flat timing of the hand-off (``flat/``); in
+release 1.1 (clean-03) it found 6.0 ps at worst, and in release 1.0 (flat-02) 7.2 ps. In
+flat-01, on slice-11, tracker-07 and top-17, the commit inputs (``cmt_addr[29]``) had
+1.8 ps, because the mean also counts the partitions' registers.
 
 Resets and power-on
 -------------------
@@ -954,7 +953,7 @@ pitch of 21.6 um. Under them the top's grid runs M8 stripes of the same width
 and pitch, M7 straps of 0.544 um at 10.8 um, and M5 and M6 straps and M1 and M2
 rails for its own cells. The M7 straps join the partitions' M6 supply pins.
 
-.. list-table:: Supply pins of the routed top (top-20)
+.. list-table:: Supply pins of the routed top (top-22, as in top-20 of 1.0)
    :header-rows: 1
 
    * - net
@@ -982,28 +981,35 @@ chip's grid up to those pins.
 
    * - level
      - limit
-     - measured
+     - measured, 2.0 at 900 MHz
+     - 1.1 at 800 MHz
      - run
    * - top
      - 2%
-     - 1.77% (12.4 mV, at ``u_slice2``)
-     - top-21 (the same in top-20)
+     - 0.89% (VDD), 0.87% (VSS)
+     - 1.77%
+     - top-22 in clean-04
    * - slice
      - 1%
+     - 0.42% (VSS), 0.40% (VDD)
      - 0.65%
-     - slice-12
+     - slice-13 in clean-04
    * - tracker
      - 1%
+     - 0.23% (VDD), 0.18% (VSS)
      - 0.20%
-     - tracker-09 (the same in tracker-08)
+     - tracker-10 in clean-04
 
-Added at their worst points, the drops of top-20 and slice-12 come to 2.42%,
-so a drop of up to 0.58% in the chip's grid up to the M9 pins still keeps every
-cell within 3%. Sign-off of top-21 in the release build clean-03 estimates the
-block's power at 142.4 mW with the activity of the sustained workload (142.2 mW for
-top-20 in release 1.0). The clean build clean-01 and the release build clean-02 of
-release 1.0 (``make signoff`` from a fresh checkout) gave exactly the layouts of
-slice-12, tracker-08 and top-20, with the same figures.
+Added at their worst points, the drops of top-22 and slice-13 come to 1.31%, so a drop
+of up to 1.69% in the chip's grid up to the M9 pins still keeps every cell within 3%
+(0.58% in 1.1). Sign-off of top-22 in the release build clean-04 estimates the block's
+power at 76.1 mW with the activity of the sustained workload at 1.111 ns (each slice
+16.93 mW, the tracker 3.67 mW, the top's own cells 4.7 mW), against 142.4 mW in 1.1 at
+1.25 ns. Each SRAM port's clock is gated by its enable, and the SRAM models' clock-pin
+energy (1.345 pJ an edge) was most of 1.1's power. Run at 900 MHz with the clocks ungated,
+1.1's layouts drew 156.0 mW, with the top's drop estimated at 1.94% (run grade-01). In a
+workload that reads or writes every SRAM port in every cycle, the block's power would
+approach that figure again.
 
 Blockages and shared routing
 ----------------------------
@@ -1063,10 +1069,9 @@ The block's results carry these limits:
 * The top is timed, routed and checked on the partitions' abstracts and timing
   views. Its LVS traces the partitions to their pins and not inside, and each
   partition is checked in its own sign-off. Flat timing across the levels
-  was run on slice-12, tracker-09 and top-21 in clean-03 (and on slice-12,
-  tracker-08 and top-20 in flat-02 for release 1.0).
-* The DRC deck ran on a sample of windows, 130 of the top's 648 in top-20,
-  which the run draws at random. Markers in the rules that stock blocks also
+  was run on slice-13, tracker-10 and top-22 in clean-04 (on slice-12,
+  tracker-09 and top-21 in clean-03 for release 1.1).
+* The DRC deck ran on a sample of windows, which the run draws at random. Markers in the rules that stock blocks also
   break are not judged.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins, and no device was extracted.
@@ -1079,9 +1084,11 @@ The block's results carry these limits:
   are constrained, and no capture cycle (``scan_mode`` high, ``scan_en`` low)
   is timed or simulated.
 * Hold at FF is met by no more than about the flow's 8 ps margin at every
-  level (7.3 ps in slice-12, 6.0 ps in tracker-09, 8.6 ps in top-21).
-* The bound of 62.5 ps on the clock offset between levels is the project's
+  level (6.8 ps in slice-13, 5.5 ps in tracker-10, 7.3 ps in top-22).
+* The bound of 55.6 ps on the clock offset between levels is the project's
   own, since the specification gives none.
+* The power counts each SRAM port's clock only in the cycles in which the
+  sustained workload reads or writes it, through the gates inside the block.
 
 Hand-off files
 --------------
