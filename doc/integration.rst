@@ -108,7 +108,8 @@ For the chip, that is the whole change:
   those of 1.0.
 * Timing, power and the views that depend on the tracker change: the block's GDS, its
   timing views, the flat timing and the tracker's own hand-off files. The list of hand-off
-  files that differ from 1.0's, and why, is in Hand-off files below.
+  files that differed from 1.0's, and why, is in the integration notes of release 1.1
+  (commit e6fe1b2).
 
 Targets that 1.0 met and 1.1 meets again: release latency of 7 cycles on the routed
 netlists of all levels together (at most 8), 2,000 stores per 1,000 cycles in the workload,
@@ -1131,17 +1132,19 @@ inside it.
 
 ``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. In release 1.0, built alone
 from a fresh checkout, ``make handoff`` took 40 minutes and wrote the same files as the
-release build, but for the dates in the GDS and SPEF headers (run clean-02). The flat timing
+release build, but for the dates in the GDS and SPEF headers (run clean-02). Release 2.0's
+hand-off was built by its release build clean-04 only. The flat timing
 reports and their checks are described in Flat timing, and the budgets in Partition port
 budgets.
 
-Hand-off files that differ from release 1.0
+Hand-off files that differ from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-changes`` builds 1.0's hand-off in ``build/release-1.0`` from 1.0's
-layouts and compares every file of 1.1's with it (``flow/handoff_diff.py``, written to
-``build/handoff-changes.txt``). In the release build clean-03, 20 files are the same byte for byte, 6 differ
-only in the dates of their headers and 42 differ; none is new or gone.
+``make handoff-changes`` compares every file of 2.0's hand-off with the manifest of 1.1's
+(``runs/handoff-1.1.sha256``, SHA-256 sums from the hand-off of 1.1's release build
+clean-03) with ``flow/handoff_diff.py``, and writes the list to
+``build/handoff-changes.txt``. In the release build clean-04, 8 files are the same byte for
+byte and 60 differ; none is new or gone.
 
 .. list-table::
    :header-rows: 1
@@ -1150,33 +1153,35 @@ only in the dates of their headers and 42 differ; none is new or gone.
    * - files
      - state
      - why
-   * - ``sdu_top/sdu_top.lef``, ``sdu_top/sdu_top.v``, ``sdu_top/sdu_top_func.sdc``,
-       ``sdu_top/sdu_top_shift.sdc``, ``sdu_top/pins/``
+   * - ``sdu_top/pins/``
      - same
-     - the top's layout, netlist, constraints and pins are 1.0's
-   * - ``sdu_slice/``, but for its SPEF
-     - same
-     - the slice is 1.0's
-   * - ``sdu_top/sdu_top_*.spef``, ``sdu_slice/sdu_slice_*.spef``
-     - dates only
-     - extracted again from the same layouts
-   * - ``sdu_top/sdu_top.gds``
+     - the top's pins and pin orders are 1.1's
+   * - ``sdu_top/sdu_top.lef``
      - differs
-     - it holds the new tracker's layout
-   * - ``sdu_top/sdu_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the pins and the outline are 1.1's (``make grade-interface``); the obstructions on
+       M1 to M7 follow the top's new routing
+   * - ``sdu_top/sdu_top_func.sdc``, ``sdu_top/sdu_top_shift.sdc``
      - differs
-     - the block's timing views include the paths through the new tracker
-   * - every file of ``sdu_tracker/``
+     - the port delays, drives and loads are 1.1's; each is given against a reference
+       register of the new layout, and ``clk`` has 1.111 ns in ``func``
+   * - ``sdu_top/sdu_top.gds``, ``.v``, ``_*.lib``, ``_*.spef``
      - differs
-     - the tracker is new; its abstract has 1.0's pins and routing obstructions, and its
-       constraints have 1.0's delays, each given against another reference register
+     - every level was laid out again for 1.111 ns
+   * - every file of ``sdu_slice/`` and ``sdu_tracker/``
+     - differs
+     - synthesized and laid out again for 1.111 ns, the slice with the SRAM port clock
+       gates; pins and outlines are 1.1's, the budgets derived again (671 ps between levels)
    * - ``flat/``
      - differs
-     - flat timing of the new assembly
+     - flat timing of the new assembly at 1.111 ns
    * - ``budgets.rst``
      - differs
-     - the same budget table; a sentence of its text names the release builds
+     - the budgets derived again at 1.111 ns
+   * - ``sdu_slice.done``, ``sdu_tracker.done``, ``sdu_top.done``
+     - same
+     - empty stage markers
 
-A neighbour of the block reads the top's abstract, pin files and constraints, which are
-1.0's, so no neighbour needs to redo its layout. The chip's timing takes the block's new
-timing views, and its test program the new length of scan chain 2.
+A neighbour of the block reads the top's abstract pins, pin files and external delays,
+which are 1.1's, so no neighbour needs to redo its layout or its timing. The chip takes the
+new timing views at 900 MHz, the block's lower power, and the same scan chain lengths as
+1.1.

@@ -611,9 +611,8 @@ than the tree builder had them. The top's scan chains are stitched again once
 the tree stands (see Modes).
 
 The insertion delays below are the mean clock arrival at each level's
-registers, measured by sign-off on the routed layouts. The clean build
-clean-01 (``make signoff`` from a fresh checkout) and the release build
-clean-02 of release 1.0 gave exactly these layouts.
+registers, measured by sign-off on the routed layouts of release 2.0 in its
+release build clean-04.
 
 .. list-table::
    :header-rows: 1
@@ -624,20 +623,20 @@ clean-02 of release 1.0 gave exactly these layouts.
      - at FF
      - run
    * - ``sdu_slice``, from its clock pin
-     - 197.6 ps
-     - 149.5 ps
-     - 123.6 ps
-     - slice-12
+     - 174.8 ps
+     - 129.1 ps
+     - 104.7 ps
+     - slice-13
    * - ``sdu_tracker``, from its clock pin
-     - 179.2 ps
-     - 134.2 ps
-     - 109.7 ps
-     - tracker-08
+     - 177.6 ps
+     - 133.2 ps
+     - 109.6 ps
+     - tracker-10
    * - ``sdu_top``, from ``clk``
-     - 259.7 ps
-     - 198.2 ps
-     - 165.7 ps
-     - top-20
+     - 248.1 ps
+     - 188.0 ps
+     - 156.2 ps
+     - top-22
 
 ``pclk`` (100 MHz, asynchronous to ``clk``) is used only by the APB block.
 Every crossing between the two clocks goes through a two-flop synchronizer
