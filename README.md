@@ -119,10 +119,11 @@ Open:
   with nothing of the chip over it.
 - RTL restructuring of the slice's and the tracker's deep paths was tried and left out
   (`runs/grade-02.rst`): synthesis for 1.111 ns closed every level without it, and it cost
-  9% more cells and four mutant survivors at each partition.
+  9% more cells and two new mutant survivors at each partition.
 - Mutant survivors as listed in the sign-off reports: slice 104 and 106 (equivalent, and
   an order that the specification leaves free), tracker 13 and 105 (order or timing left
-  free), top 17 (equivalent), 92 (a bank's output reset clear, not observable in simulation) and 93 (a limit arriving early across the clock crossing), all as in 1.1.
+  free), top 17 (equivalent), 92 (a bank's output reset clear, not observable in
+  simulation) and 93 (a limit arriving early across the clock crossing), all as in 1.1.
 - The bound on clock offset between levels (55.6 ps, 5% of the period) is the project's
   own, since the specification gives none.
 - The locked cell limits of sign-off's size check (46,000, 40,000 and 22,000 cells) are twice
@@ -175,7 +176,7 @@ so `runs/signoff.csv` is renewed by a run of its own with `--record`. The tree's
 GDS, the LEF abstract, Liberty at SS, TT and FF, the final netlist, sign-off's parasitics at
 SS, TT and FF, and the constraints of both modes written out on the routed layout, which for
 a partition are its budgets. The top also gets its pin orders by edge in `pins/` (from
-`flow/pin_order.py`). Run alone, it takes sign-off's extraction only (`signoff run --only
+`flow/pin_order.py`). Run alone (not tried for 2.0), it takes sign-off's extraction only (`signoff run --only
 parasitics`); `make signoff` takes the parasitics of its whole runs instead. The flat timing
 reports of both modes at SS and FF with the partition port table go to `flat/`, beside a copy
 of the budget document. The integration notes are in `doc/integration.rst`. Stages are
