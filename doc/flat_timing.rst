@@ -129,12 +129,12 @@ registers, in ``func`` at SS and at FF.
 
 The top's limits give no skew bound between the levels. Sign-off holds the port
 registers of each level within 5% of the ``clk`` period of that level's own
-mean arrival (62.5 ps), and each level's port budgets count from that mean. The
-bound used here is the same 62.5 ps between the two means, so that a path
-between the levels sees no more clock offset than sign-off already allows
-inside each level. ``flow/flat_summary.py`` derives it from the ``clk`` period
-in ``signoff/sdu_top.limits.toml`` and fails any instance over it at either
-corner. The summary also gives the minimum, maximum and mean arrival over all
+mean arrival (55.6 ps at 1.111 ns, 62.5 ps at 1.25 ns), and each level's port
+budgets count from that mean. The bound used here is the same 5% between the two
+means, so that a path between the levels sees no more clock offset than sign-off
+already allows inside each level. ``flow/flat_summary.py`` derives it from the
+``clk`` period in the top's limits of the grade (``signoff/sdu_top_900.limits.toml``)
+and fails any instance over it at either corner. The summary also gives the minimum, maximum and mean arrival over all
 registers of each level and instance.
 
 Running
@@ -184,6 +184,13 @@ missing, each of which must fail.
 
 Results
 -------
+
+Release 2.0's flat timing ran in its release build clean-04, on the final netlists and
+SPEFs of the whole sign-off runs of slice-13, tracker-10 and top-22 at 1.111 ns. ``make
+flat-timing`` passes: setup +36.7 ps at SS and hold +6.8 ps at FF in ``func``, no
+violating endpoint in either mode at either corner, and every partition's port registers
+within 6.0 ps of the top's at SS (bound 55.6 ps). Its reports are in the hand-off
+(``flat/``). The figures below are those of release 1.0.
 
 Run flat-02 linked the final netlists and SPEFs of the whole sign-off runs
 slice-12, tracker-08 and top-20 (``build/signoff/sdu_slice``, ``sdu_tracker``

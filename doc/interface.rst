@@ -508,7 +508,7 @@ Scan and clocks
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz
+     - core clock, 900 MHz (800 MHz in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1
