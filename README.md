@@ -145,8 +145,8 @@ against its RTL, the sign-off command's early checks at every level, the floorpl
 slice's flow must stop before global placement on a constraint that names nothing and on one
 that leaves endpoints unconstrained, both kept in `tests/cases/constraints`), the pin order
 check on bad DEFs (`make pin-order-selftest`) and the hand-off comparison on bad inputs
-(`make handoff-diff-selftest`). On a clean clone of commit 2e0f3cf with an empty home folder (with `CI_JOBS=2`, beside the
-release build) it passed 13 of 13 steps.
+(`make handoff-diff-selftest`). On a clean clone of commit 679a1b3 with an empty home
+folder it took 11 minutes: 13 passed, 0 failed.
 
 `make signoff` builds release 2.0 from a fresh checkout: `make grade-layout` lays out
 release 1.0 from its commit (`make release-1.0`, on cores of its own) beside the synthesis
