@@ -10,7 +10,7 @@ FLAT_TRACKER_SPEF_DIR ?= build/signoff/sdu_tracker$(GRADE)/parasitics
 # without parasitics; the summary then says so.
 FLAT_TOP_PARASITICS ?= extracted
 FLAT_TOP_DEF ?= build/layout$(GRADE)/sdu_top/placed.def
-FLAT_PARTITION_LEFS ?= build/layout$(GRADE)/views/sdu_slice.lef build/layout$(GRADE)/views/sdu_tracker.lef
+FLAT_PARTITION_LEFS ?= build/layout$(GRADE)/views_spares/sdu_slice.lef build/layout$(GRADE)/views_spares/sdu_tracker.lef
 
 FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_TRACKER ?= u_tracker

@@ -55,6 +55,16 @@ grade-layout:
 	$(MAKE) --no-print-directory views GRADE=_900
 	$(MAKE) --no-print-directory route-top GRADE=_900
 	$(MAKE) --no-print-directory views-top GRADE=_900
+	$(MAKE) --no-print-directory -j2 grade-spares-slice grade-spares-tracker
+	$(MAKE) --no-print-directory spares-top-layout GRADE=_900
+
+# release 2.1's spares in the partitions, each on cores of its own
+.PHONY: grade-spares-slice grade-spares-tracker
+grade-spares-slice:
+	$(MAKE) --no-print-directory spares-slice-layout GRADE=_900
+
+grade-spares-tracker:
+	$(MAKE) --no-print-directory spares-tracker-layout GRADE=_900 LAYOUT_CPUS=$(RELEASE_1_0_CPUS)
 
 grade-release-1.0:
 	$(MAKE) --no-print-directory release-1.0 LAYOUT_CPUS=$(RELEASE_1_0_CPUS)
@@ -71,7 +81,7 @@ grade-partitions:
 # not judged.
 RELEASE_1_1_COMMIT := e6fe1b274be4761f6cb0b07795df88ad366a7294
 GRADE_INTERFACE := build/grade/interface
-GRADE_TOP_LEF ?= build/layout_900/views/sdu_top.lef
+GRADE_TOP_LEF ?= build/layout_900/views_spares/sdu_top.lef
 GRADE_PINS ?= $(GRADE_INTERFACE)/pins
 GRADE_SDC ?= constraints/sdu_top_900_func.sdc
 OLD_TOP_LEF ?= $(RELEASE_1_0)/build/layout/views/sdu_top.lef
@@ -94,7 +104,7 @@ endef
 .PHONY: grade-interface grade-interface-selftest
 grade-interface:
 	mkdir -p $(GRADE_INTERFACE)
-	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout_900/sdu_top/routed.def PIN_ORDER_DIR=$(GRADE_PINS)
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout_900/sdu_top/spared.def PIN_ORDER_DIR=$(GRADE_PINS)
 	$(call grade_interface,$(GRADE_TOP_LEF),$(GRADE_PINS),$(GRADE_SDC))
 
 # Bad copies that must fail: the top's abstract with one pin moved by one track, a pin file
@@ -133,31 +143,27 @@ grade-interface-case:
 # The hand-off of release 2.0 in build/handoff, from the grade's layouts and, as make signoff
 # has them, the parasitics of the whole sign-off runs, or sign-off's extraction alone
 # (HANDOFF_SIGNOFF=extract, the default of a hand-off run alone).
-.PHONY: handoff handoff-changes handoff-1.1-manifest
+.PHONY: handoff handoff-changes handoff-2.0-manifest
 handoff:
 	$(MAKE) --no-print-directory grade-layout
 	$(MAKE) --no-print-directory handoff-views GRADE=_900
 	cp doc/budgets.rst build/handoff/budgets.rst
 
-# The files of 2.0's hand-off that differ from 1.1's (flow/handoff_diff.py), in
-# build/handoff-changes.txt, against the manifest of 1.1's hand-off in runs/handoff-1.1.sha256.
+# The files of 2.1's hand-off that differ from 2.0's (flow/handoff_diff.py), in
+# build/handoff-changes.txt, against the manifest of 2.0's hand-off in runs/handoff-2.0.sha256.
 handoff-changes:
 	test -d build/handoff
-	python3 flow/handoff_diff.py --new build/handoff --old-manifest runs/handoff-1.1.sha256 --out build/handoff-changes.txt
+	python3 flow/handoff_diff.py --new build/handoff --old-manifest runs/handoff-2.0.sha256 --out build/handoff-changes.txt
 
-# The manifest of 1.1's hand-off, from a folder that holds it: by default its hand-off built
-# again in a checkout of its commit under build/release-1.1 (make -C build/release-1.1 handoff).
-HANDOFF_1_1 ?= build/release-1.1/build/handoff
-HANDOFF_1_1_NAME ?= $(HANDOFF_1_1)
-handoff-1.1-manifest:
-	if [ "$(HANDOFF_1_1)" = build/release-1.1/build/handoff ]; then \
-	  rm -rf build/release-1.1 && mkdir -p build/release-1.1 && \
-	  git archive $(RELEASE_1_1_COMMIT) | tar -x -C build/release-1.1 && \
-	  MAKEFLAGS= $(MAKE) -C build/release-1.1 handoff LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_THREADS=$(LAYOUT_THREADS) || exit 1; \
-	fi
-	{ echo "# SHA-256 of each file of release 1.1's hand-off, of its bytes and of its bytes without the writers' dates,"; \
-	  echo "# written by make handoff-1.1-manifest (flow/handoff_diff.py --write-manifest) from $(HANDOFF_1_1_NAME)"; } \
-		> runs/handoff-1.1.sha256.part
-	python3 flow/handoff_diff.py --new $(HANDOFF_1_1) --write-manifest build/handoff-1.1.manifest
-	cat build/handoff-1.1.manifest >> runs/handoff-1.1.sha256.part
-	mv runs/handoff-1.1.sha256.part runs/handoff-1.1.sha256
+# The manifest of 2.0's hand-off, from a folder that holds it, such as the hand-off of 2.0's
+# release build: make handoff-2.0-manifest HANDOFF_2_0=/path/to/build/handoff
+HANDOFF_2_0 ?=
+HANDOFF_2_0_NAME ?= $(HANDOFF_2_0)
+handoff-2.0-manifest:
+	test -d "$(HANDOFF_2_0)"
+	{ echo "# SHA-256 of each file of release 2.0's hand-off, of its bytes and of its bytes without the writers' dates,"; \
+	  echo "# written by make handoff-2.0-manifest (flow/handoff_diff.py --write-manifest) from $(HANDOFF_2_0_NAME)"; } \
+		> runs/handoff-2.0.sha256.part
+	python3 flow/handoff_diff.py --new $(HANDOFF_2_0) --write-manifest build/handoff-2.0.manifest
+	cat build/handoff-2.0.manifest >> runs/handoff-2.0.sha256.part
+	mv runs/handoff-2.0.sha256.part runs/handoff-2.0.sha256

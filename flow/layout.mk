@@ -2,6 +2,8 @@ LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT := $(LAYOUT_ROOT)/flow
 LAYOUT_BUILD := $(LAYOUT_ROOT)/build/layout$(GRADE)
 VIEWS := $(LAYOUT_BUILD)/views
+# the views of each level with its spares (release 2.1, flow/spare_layout.mk)
+SPARE_VIEWS := $(LAYOUT_BUILD)/views_spares
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -326,21 +328,25 @@ view_flow_sdu_top = $(call orfs,sdu_top)
 .PHONY: views-top
 views-top: $(VIEWS)/sdu_top.done
 
-# Hand-off views of every level in build/handoff: GDS, abstract, timing views at SS, TT and
-# FF, netlist, the parasitics that sign-off extracts at each corner, and the constraints of
-# both modes written out on the routed layout, which for a partition are its budgets. The
+# Hand-off views of every level in build/handoff, from its layout with spares: GDS, abstract,
+# timing views at SS, TT and FF, the list of spare cells, netlist, the parasitics that sign-off
+# extracts at each corner, and the constraints of both modes written out on the routed
+# layout, which for a partition are its budgets. The
 # parasitics come from whole sign-off runs (HANDOFF_SIGNOFF=whole, as make signoff has them)
 # or from sign-off's extraction alone.
 HANDOFF := $(LAYOUT_ROOT)/build/handoff
 HANDOFF_SIGNOFF ?= extract
 HANDOFF_CORES ?= 4
 handoff_signoff = $(LAYOUT_ROOT)/build/signoff/$(1)$(GRADE)$(if $(filter extract,$(HANDOFF_SIGNOFF)),.extract)
-handoff_results_sdu_slice = $(SLICE_RESULTS)
-handoff_results_sdu_tracker = $(TRACKER_ROUTE_RESULTS)
-handoff_results_sdu_top = $(TOP_RESULTS)
-handoff_flow_sdu_slice = $(call orfs,sdu_slice)
-handoff_flow_sdu_tracker = $(orfs_tracker)
-handoff_flow_sdu_top = $(call orfs,sdu_top)
+handoff_results_sdu_slice = $(call spare_results,sdu_slice)
+handoff_results_sdu_tracker = $(call spare_results,sdu_tracker)
+handoff_results_sdu_top = $(call spare_results,sdu_top)
+handoff_flow_sdu_slice = $(call spare_flow,sdu_slice)
+handoff_flow_sdu_tracker = $(call spare_flow,sdu_tracker)
+handoff_flow_sdu_top = $(call spare_flow,sdu_top) $(spare_flow_top_views)
+handoff_short_sdu_slice := slice
+handoff_short_sdu_tracker := tracker
+handoff_short_sdu_top := top
 handoff_constraints = $(LAYOUT_ROOT)/constraints/$(1)$(GRADE)_func.sdc $(LAYOUT_ROOT)/constraints/$(1)_shift.sdc
 
 define handoff
@@ -348,7 +354,11 @@ rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp $(handoff_results_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 cp $(handoff_results_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
 for corner in SS TT FF; do cp $(call handoff_signoff,$(1))/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
-cp $(VIEWS)/$(1).lef $(VIEWS)/$(1)_ss.lib $(VIEWS)/$(1)_tt.lib $(VIEWS)/$(1)_ff.lib $(HANDOFF)/$(1)/
+cp $(SPARE_VIEWS)/$(1).lef $(SPARE_VIEWS)/$(1)_ss.lib $(SPARE_VIEWS)/$(1)_tt.lib $(SPARE_VIEWS)/$(1)_ff.lib $(HANDOFF)/$(1)/
+# the spare list that the spare check writes, whose verdict make targets judges
+cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory spares-$(handoff_short_$(1)) > /dev/null 2>&1; \
+	test -s build/targets/spares_$(handoff_short_$(1)).tsv
+cp $(LAYOUT_ROOT)/build/targets/spares_$(handoff_short_$(1)).tsv $(HANDOFF)/$(1)/$(1)_spares.tsv
 for pair in func:$(word 1,$(call handoff_constraints,$(1))) shift:$(word 2,$(call handoff_constraints,$(1))); do \
   $(handoff_flow_$(1)) run RUN_SCRIPT=$(LAYOUT)/scripts/write_constraints.tcl RUN_LOG_NAME_STEM=handoff_$${pair%%:*} \
     CONSTRAINTS_IN=$${pair#*:} CONSTRAINTS_OUT=$(HANDOFF)/$(1)/$(1)_$${pair%%:*}.sdc || exit 1; \
@@ -356,14 +366,14 @@ done
 touch $(HANDOFF)/$(1).done
 endef
 
-$(HANDOFF)/%.done: $(VIEWS)/%.done $$(call handoff_signoff,$$*)/parasitics/SS.spef \
+$(HANDOFF)/%.done: $(SPARE_VIEWS)/%.done $$(call handoff_signoff,$$*)/parasitics/SS.spef \
 		$$(call commands,handoff.$$*,$$(call handoff,$$*)) \
 		$$(call content,$$(call handoff_constraints,$$*) $(call scripts,write_constraints.tcl))
 	$(call handoff,$*)
 
 # sign-off's extraction alone, for a hand-off without whole sign-off runs
-$(LAYOUT_ROOT)/build/signoff/%.extract/parasitics/SS.spef: $$(route_dir_$$(patsubst %$(GRADE),%,$$*))/routed.def \
-		$(VIEWS)/sdu_slice.done $(VIEWS)/sdu_tracker.done
+$(LAYOUT_ROOT)/build/signoff/%.extract/parasitics/SS.spef: $$(route_dir_$$(subst $(GRADE),,$$*))/spared.def \
+		$(SPARE_VIEWS)/sdu_slice.done $(SPARE_VIEWS)/sdu_tracker.done
 	cd $(LAYOUT_ROOT) && signoff run signoff/$*.toml --only parasitics --out build/signoff/$*.extract -j $(HANDOFF_CORES)
 	test -f $@
 
@@ -393,7 +403,7 @@ handoff-flat: $(foreach level,sdu_slice sdu_tracker sdu_top,$(call handoff_signo
 		--instances $(foreach slice,$(FLAT_SLICES),$(slice)=sdu_slice) $(FLAT_TRACKER)=sdu_tracker
 
 handoff-pins: $(HANDOFF)/sdu_top.done
-	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout$(GRADE)/sdu_top/routed.def \
+	cd $(LAYOUT_ROOT) && $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout$(GRADE)/sdu_top/spared.def \
 		PIN_ORDER_DIR=build/handoff/sdu_top/pins
 
 # the hand-off of the layouts in LAYOUT_BUILD, those of the grade that GRADE names

@@ -1,23 +1,24 @@
-# final layouts of each level, held to the targets that sign-off does not judge
-TARGETS_SLICE_DEF ?= build/layout$(GRADE)/sdu_slice/routed.def
-TARGETS_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/routed.v
-TARGETS_TRACKER_DEF ?= build/layout$(GRADE)/sdu_tracker/routed/routed.def
-TARGETS_TRACKER_NETLIST ?= build/layout$(GRADE)/sdu_tracker/routed/routed.v
-TARGETS_TOP_DEF ?= build/layout$(GRADE)/sdu_top/routed.def
-TARGETS_TOP_NETLIST ?= build/layout$(GRADE)/sdu_top/routed.v
+# final layouts of each level, with their spares, held to the targets that sign-off does not judge
+TARGETS_SLICE_DEF ?= build/layout$(GRADE)/sdu_slice/spared.def
+TARGETS_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/spared.v
+TARGETS_TRACKER_DEF ?= build/layout$(GRADE)/sdu_tracker/routed/spared.def
+TARGETS_TRACKER_NETLIST ?= build/layout$(GRADE)/sdu_tracker/routed/spared.v
+TARGETS_TOP_DEF ?= build/layout$(GRADE)/sdu_top/spared.def
+TARGETS_TOP_NETLIST ?= build/layout$(GRADE)/sdu_top/spared.v
 # the partition abstracts that the top is built on
-TARGETS_SLICE_LEF ?= build/layout$(GRADE)/views/sdu_slice.lef
-TARGETS_TRACKER_LEF ?= build/layout$(GRADE)/views/sdu_tracker.lef
+TARGETS_SLICE_LEF ?= build/layout$(GRADE)/views_spares/sdu_slice.lef
+TARGETS_TRACKER_LEF ?= build/layout$(GRADE)/views_spares/sdu_tracker.lef
 TARGETS_DIR := build/targets
 
 .PHONY: targets targets-slice targets-tracker targets-top targets-selftest
 
-# every level runs and prints its lines before the result is taken
+# every level runs and prints its lines before the result is taken, the spare cells' as well
 targets:
 	@status=0; \
 	for level in slice tracker top; do \
 		$(MAKE) --no-print-directory targets-$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory spares || status=1; \
 	exit $$status
 
 targets-slice:

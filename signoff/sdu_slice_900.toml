@@ -3,8 +3,16 @@ design = "designs/sdu_slice.json"
 
 [files]
 synth = "build/synth_900/sdu_slice/synth.v"
-def = "build/layout_900/sdu_slice/routed.def"
-gds = "build/layout_900/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
+def = "build/layout_900/sdu_slice/spared.def"
+gds = "build/layout_900/sdu_slice/results/asap7/sdu_slice/spares/6_final.gds"
+
+# Release 2.1 is release 2.0 with spare cells in free sites of its routed layout, where fill
+# stood. The start is 2.0's routed DEF, which the tree lays out byte for byte as clean-04 did.
+[frozen]
+start = "build/layout_900/sdu_slice/routed.def"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "every cell of release 2.0 keeps its master and place, and its ports, pins and outline stay; the spare cells are new in 2.1 and the fill that they replace is not compared"
 
 # the workload at the grade's period
 [power]

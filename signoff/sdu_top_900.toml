@@ -3,16 +3,18 @@ design = "designs/sdu_top.json"
 
 [files]
 synth = "build/synth_900/sdu_top/synth.v"
-def = "build/layout_900/sdu_top/routed.def"
-gds = "build/layout_900/sdu_top/results/asap7/sdu_top/base/6_final.gds"
+def = "build/layout_900/sdu_top/spared.def"
+gds = "build/layout_900/sdu_top/results/asap7/sdu_top/spares/6_final.gds"
 
-# The top keeps the outline, pins and pin orders of releases 1.0 and 1.1, whose routed top is
-# the same, so the neighbours and the chip floorplan take the grade as a drop-in. The start is
-# 1.0's routed DEF, since sign-off's OpenROAD reads no database of the flow's newer schema.
+# Release 2.1 is release 2.0 with spare cells in free sites of its routed layout, where fill
+# stood, on the partitions of 2.1. The start is 2.0's routed DEF, which the tree lays out byte
+# for byte as clean-04 did. The outline, pins and pin orders stay those of 1.1, which the grade
+# interface check compares.
 [frozen]
-start = "build/release-1.0/build/layout/sdu_top/routed.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip floorplan and the neighbours are laid out from release 1.1's outline, pins and pin orders"
+start = "build/layout_900/sdu_top/routed.def"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "every cell of release 2.0 keeps its master and place, and its ports, pins and outline stay; the spare cells are new in 2.1 and the fill that they replace is not compared"
 
 # the workload at the grade's period
 [power]
@@ -32,19 +34,19 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# routed partitions, with their abstracts, timing views, GDS and the grade's sign-off runs
+# routed partitions of 2.1, with their abstracts, timing views, GDS and sign-off runs
 [[macro]]
 name = "sdu_slice"
-lef = "build/layout_900/views/sdu_slice.lef"
-gds = "build/layout_900/sdu_slice/results/asap7/sdu_slice/base/6_final.gds"
-lib = { slow = "build/layout_900/views/sdu_slice_ss.lib", typical = "build/layout_900/views/sdu_slice_tt.lib", fast = "build/layout_900/views/sdu_slice_ff.lib" }
+lef = "build/layout_900/views_spares/sdu_slice.lef"
+gds = "build/layout_900/sdu_slice/results/asap7/sdu_slice/spares/6_final.gds"
+lib = { slow = "build/layout_900/views_spares/sdu_slice_ss.lib", typical = "build/layout_900/views_spares/sdu_slice_tt.lib", fast = "build/layout_900/views_spares/sdu_slice_ff.lib" }
 report = "build/signoff/sdu_slice_900/report.json"
 
 [[macro]]
 name = "sdu_tracker"
-lef = "build/layout_900/views/sdu_tracker.lef"
-gds = "build/layout_900/sdu_tracker/results/asap7/sdu_tracker/routed/6_final.gds"
-lib = { slow = "build/layout_900/views/sdu_tracker_ss.lib", typical = "build/layout_900/views/sdu_tracker_tt.lib", fast = "build/layout_900/views/sdu_tracker_ff.lib" }
+lef = "build/layout_900/views_spares/sdu_tracker.lef"
+gds = "build/layout_900/sdu_tracker/results/asap7/sdu_tracker/spares/6_final.gds"
+lib = { slow = "build/layout_900/views_spares/sdu_tracker_ss.lib", typical = "build/layout_900/views_spares/sdu_tracker_tt.lib", fast = "build/layout_900/views_spares/sdu_tracker_ff.lib" }
 report = "build/signoff/sdu_tracker_900/report.json"
 
 # crossings between clk and pclk, and the asynchronous reset pins

@@ -24,6 +24,7 @@ set lines [split [utl::teeStringEnd] "\n"]
 # These two kinds pass where the timer gives the object a setup slack, that is, a bound.
 set gaps {}
 set bounded 0
+set spare_pins 0
 set counted {}
 set listed {}
 set kind ""
@@ -33,6 +34,11 @@ foreach line $lines {
     dict set listed $kind 0
   } elseif { $kind != "" && [regexp {^  (\S+)$} $line -> name] } {
     dict incr listed $kind
+    # spare cells have their clock and inputs tied, so no constraint reaches them
+    if { [string match spare_* $name] } {
+      incr spare_pins
+      continue
+    }
     if { [string first / $name] >= 0 } {
       set object [get_pins -quiet $name]
     } else {
@@ -71,4 +77,4 @@ if { $gaps != {} } {
   utl::error FLW 977 "check_setup finds gaps in the constraints: [join $summary {; }]"
 }
 utl::info FLW 978 "constraints read without a message, and check_setup finds no gap;\
-  $bounded ports and pins are bounded by set_max_delay alone"
+  $bounded ports and pins are bounded by set_max_delay alone, and $spare_pins pins of spare cells are set aside"

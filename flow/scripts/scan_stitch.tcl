@@ -72,8 +72,9 @@ set scan_enable [buffer_input $block $buffer_master scan_en]
 buffer_input $block $buffer_master scan_mode
 
 set flops_by_clock {}
+# spare flops are left out by name: their pins stay tied
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     dict lappend flops_by_clock [clock_port $inst] $inst
   }
 }

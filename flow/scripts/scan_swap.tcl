@@ -6,7 +6,11 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set flops {}
+# spare flops are left out by name: their pins stay tied
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor] } {
     lappend flops [list $inst $drive $flavor]
   }

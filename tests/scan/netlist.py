@@ -6,6 +6,8 @@ DECLARATIONS = {"input", "output", "inout", "wire", "logic", "reg", "tri", "supp
 
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
+# spare cells, whose pins stay tied until an ECO uses them, are on no chain
+SPARE = re.compile(r"^spare_")
 PASS = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
@@ -327,7 +329,7 @@ class Design:
 def flop_count(modules, name):
     total = 0
     for instance in modules[name].instances:
-        if FLOP.match(instance.cell):
+        if FLOP.match(instance.cell) and not SPARE.match(instance.name):
             total += 1
         elif instance.cell in modules:
             total += flop_count(modules, instance.cell)

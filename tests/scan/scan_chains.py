@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from netlist import AND2, FLOP, INVERTING, PASS, SCAN_FLOP, Design, NetlistError, cell_directions, flop_count, read_netlist
+from netlist import AND2, FLOP, INVERTING, PASS, SCAN_FLOP, SPARE, Design, NetlistError, cell_directions, flop_count, read_netlist
 
 # chains of the top's own registers, by the clock port that reaches them
 OWN_CHAINS = {"clk": 0, "pclk": 1}
@@ -121,7 +121,7 @@ def required_lengths(design, modules):
         return required, members, problems
     own = {}
     for instance in module.instances:
-        if FLOP.match(instance.cell):
+        if FLOP.match(instance.cell) and not SPARE.match(instance.name):
             clock = design.source(design.pin_net(instance, "CLK"), through_gates=True)
             if clock not in OWN_CHAINS:
                 problems.append(f"register {instance.name} has no clock from {', '.join(OWN_CHAINS)}")
