@@ -25,7 +25,10 @@ include tools/synth.mk
 -include tools/fourstate.mk
 -include tools/layout.mk
 -include flow/layout.mk
+-include flow/spare_layout.mk
 -include flow/eco.mk
+-include flow/eco_metal.mk
+-include flow/spares.mk
 -include flow/guards.mk
 -include flow/pin_order.mk
 -include tb/bench.mk
@@ -67,15 +70,17 @@ floorplan-check:
 $(foreach level,$(LEVELS),$(CURDIR)/$(SYNTH_DIR)/$(level)/synth.v): $(CURDIR)/$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/synth.v
 	@:
 
-# Every level of release 2.0, the 900 MHz grade, from the sources to GDS (make grade-layout,
-# with release 1.0 laid out from its commit as the start of the top's frozen check). A whole
-# sign-off run of each level follows in turn, then the project's own checks on the grade's
-# layouts, the hand-off views, and the list of hand-off files that differ from 1.1's. Every
-# part runs, and any failure fails the target.
+# Every level of release 2.1 from the sources to GDS (make grade-layout): release 2.0's
+# layouts, the 900 MHz grade, with release 1.0 laid out from its commit for the top's interface
+# check, and then the spare cells seeded into each level. A whole sign-off run of each level
+# follows in turn, then the project's own checks on the layouts with spares, the hand-off
+# views, and the list of hand-off files that differ from 2.0's. Every part runs, and any
+# failure fails the target. The rehearsals of the metal-only ECO stage run after it, with
+# make rehearsals.
 GRADE_LEVELS := sdu_slice_900 sdu_tracker_900 sdu_top_900
-OWN_CHECKS := fourstate scan scan-broken netlist-latency netlist-latency-broken targets targets-selftest \
-	flat-timing flat-selftest pin-order-selftest guards-selftest grade-interface grade-interface-selftest \
-	handoff-diff-selftest
+OWN_CHECKS := release-2.0-start release-2.0-start-selftest fourstate scan scan-broken netlist-latency \
+	netlist-latency-broken targets targets-selftest spares-selftest eco-metal-selftest flat-timing flat-selftest pin-order-selftest \
+	guards-selftest grade-interface grade-interface-selftest handoff-diff-selftest
 
 signoff:
 	$(MAKE) grade-layout
@@ -89,7 +94,8 @@ signoff:
 # Every step runs and leaves its log in build/ci, steps that need another wait
 # for it, and the count of passed and failed steps is the last line.
 CI_STEPS := function-sdu_slice function-sdu_tracker function-sdu_top synth place-slice placed-equiv \
-	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest handoff-diff-selftest
+	early-sdu_slice early-sdu_tracker early-sdu_top floorplan-check guards-selftest pin-order-selftest handoff-diff-selftest \
+	spares-cases
 CI_JOBS ?= 4
 
 ci-place-slice: ci-synth

@@ -1,0 +1,1 @@
+sdu_top

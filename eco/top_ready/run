@@ -1,0 +1,1 @@
+test=core_ready

@@ -1,0 +1,1 @@
+eco_use spare_d999_inv_0 inv

@@ -1,0 +1,1 @@
+eco_use spare_d000_nand2_0 inv

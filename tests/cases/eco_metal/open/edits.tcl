@@ -1,0 +1,4 @@
+eco_use spare_d000_nand2_0 nand2
+eco_net eco_open
+eco_connect spare_d000_nand2_0 A _13689_
+eco_connect spare_d000_nand2_0 Y eco_open
