@@ -9,7 +9,7 @@ FOURSTATE_ARGS ?=
 # a copy of the tree (rtl/ beneath it) can stand in for the sources, and other netlists for the built ones
 FOURSTATE_ROOT ?= .
 FOURSTATE_RTL = $(addprefix $(FOURSTATE_ROOT)/,$(call level_files,sdu_top) rtl/models/fakeregfile_64x64.sv)
-FOURSTATE_NETLISTS ?= build/layout$(GRADE)/sdu_top/routed.v build/layout$(GRADE)/sdu_slice/routed.v build/layout$(GRADE)/sdu_tracker/routed/routed.v
+FOURSTATE_NETLISTS ?= build/layout$(GRADE)/sdu_top/spared.v build/layout$(GRADE)/sdu_slice/spared.v build/layout$(GRADE)/sdu_tracker/routed/spared.v
 
 # The kit models only its RVT cells, and its fill, tap and decap cells as empty modules. The
 # netlists also hold LVT and SLVT cells, which act alike, so copies under their names are made

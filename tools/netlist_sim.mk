@@ -4,10 +4,10 @@ NETSIM_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_THREADS ?= 4
 NETSIM_SEED ?= 1
 
-# final netlists of each level, with the placed top until the routed one exists
-NETSIM_TOP_NETLIST ?= $(firstword $(wildcard build/layout$(GRADE)/sdu_top/routed.v) build/layout$(GRADE)/sdu_top/placed.v)
-NETSIM_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/routed.v
-NETSIM_TRACKER_NETLIST ?= build/layout$(GRADE)/sdu_tracker/routed/routed.v
+# final netlists of each level with its spares, with the placed top until the routed one exists
+NETSIM_TOP_NETLIST ?= $(firstword $(wildcard build/layout$(GRADE)/sdu_top/spared.v) build/layout$(GRADE)/sdu_top/placed.v)
+NETSIM_SLICE_NETLIST ?= build/layout$(GRADE)/sdu_slice/spared.v
+NETSIM_TRACKER_NETLIST ?= build/layout$(GRADE)/sdu_tracker/routed/spared.v
 
 # The kit models only its RVT cells, and its fill, tap and decap cells as empty modules.
 # The netlists also hold LVT and SLVT cells, so copies under their names are made here.
