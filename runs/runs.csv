@@ -43,3 +43,6 @@ top-21,sdu_top,synthesis,routed,113.1,0.0,8.6,0.0,,,0,2385.9,eco-01.rst
 slice-13,sdu_slice,synthesis,routed,51.0,0.0,6.8,0.0,25.6,1,0,4644.1,grade-02.rst
 tracker-10,sdu_tracker,synthesis,routed,36.7,0.0,5.5,0.0,18.5,134,0,3568.4,grade-02.rst
 top-22,sdu_top,synthesis,routed,78.4,0.0,7.3,0.0,44.2,10,0,2338.3,grade-02.rst
+slice-14,sdu_slice,synthesis,routed with spares,50.2,0.0,6.8,0.0,,,0,4800.7,spares-01.rst
+tracker-11,sdu_tracker,synthesis,routed with spares,35.8,0.0,5.4,0.0,,,0,3899.9,spares-01.rst
+top-23,sdu_top,synthesis,routed with spares,75.7,0.0,7.3,0.0,,,0,2473.4,spares-01.rst

@@ -1,4 +1,37 @@
 name,figure,value
+eco_slice_stream,bench_commit_stores_per_kcycle,2000
+eco_slice_stream,bench_low_credit_release_delay_cycles,75
+eco_slice_stream,bench_new_line_stores_per_kcycle,1692
+eco_slice_stream,bench_release_latency_cycles,7
+eco_slice_stream,cell_area_um2,4800.65
+eco_slice_stream,core_area_um2,10487.1
+eco_slice_stream,die_area_um2,10487.1
+eco_slice_stream,excepted_endpoints,0
+eco_slice_stream,exceptions,4
+eco_slice_stream,hold_slack_ns,0.006785
+eco_slice_stream,period_ns,1.111
+eco_slice_stream,power_mw,16.9496
+eco_slice_stream,setup_slack_ns,0.049103
+eco_slice_stream,synth_cells,23057
+eco_slice_stream,timed_endpoints,30913
+eco_slice_stream,wire_length_um,182722
+eco_top_ready,bench_commit_stores_per_kcycle,2000
+eco_top_ready,bench_low_credit_release_delay_cycles,75
+eco_top_ready,bench_new_line_stores_per_kcycle,1692
+eco_top_ready,bench_release_latency_cycles,7
+eco_top_ready,cell_area_um2,2473.42
+eco_top_ready,core_area_um2,61524.4
+eco_top_ready,die_area_um2,62403.4
+eco_top_ready,excepted_endpoints,914
+eco_top_ready,exceptions,21
+eco_top_ready,hold_slack_ns,0.0073
+eco_top_ready,max_delays_ns,11.111
+eco_top_ready,period_ns,1.111
+eco_top_ready,power_mw,76.1967
+eco_top_ready,setup_slack_ns,0.075505
+eco_top_ready,synth_cells,7026
+eco_top_ready,timed_endpoints,17499
+eco_top_ready,wire_length_um,247271
 sdu_slice,bench_commit_stores_per_kcycle,2000
 sdu_slice,bench_low_credit_release_delay_cycles,75
 sdu_slice,bench_new_line_stores_per_kcycle,1692
@@ -19,18 +52,18 @@ sdu_slice_900,bench_commit_stores_per_kcycle,2000
 sdu_slice_900,bench_low_credit_release_delay_cycles,75
 sdu_slice_900,bench_new_line_stores_per_kcycle,1692
 sdu_slice_900,bench_release_latency_cycles,7
-sdu_slice_900,cell_area_um2,4644.14
+sdu_slice_900,cell_area_um2,4800.65
 sdu_slice_900,core_area_um2,10487.1
 sdu_slice_900,die_area_um2,10487.1
 sdu_slice_900,excepted_endpoints,0
 sdu_slice_900,exceptions,4
-sdu_slice_900,hold_slack_ns,0.006821
+sdu_slice_900,hold_slack_ns,0.006831
 sdu_slice_900,period_ns,1.111
-sdu_slice_900,power_mw,16.9254
-sdu_slice_900,setup_slack_ns,0.050995
+sdu_slice_900,power_mw,16.939
+sdu_slice_900,setup_slack_ns,0.050156
 sdu_slice_900,synth_cells,23103
 sdu_slice_900,timed_endpoints,30905
-sdu_slice_900,wire_length_um,181686
+sdu_slice_900,wire_length_um,182472
 sdu_top,bench_commit_stores_per_kcycle,2000
 sdu_top,bench_low_credit_release_delay_cycles,75
 sdu_top,bench_new_line_stores_per_kcycle,1692
@@ -52,19 +85,19 @@ sdu_top_900,bench_commit_stores_per_kcycle,2000
 sdu_top_900,bench_low_credit_release_delay_cycles,75
 sdu_top_900,bench_new_line_stores_per_kcycle,1692
 sdu_top_900,bench_release_latency_cycles,7
-sdu_top_900,cell_area_um2,2338.3
+sdu_top_900,cell_area_um2,2473.42
 sdu_top_900,core_area_um2,61524.4
 sdu_top_900,die_area_um2,62403.4
 sdu_top_900,excepted_endpoints,914
 sdu_top_900,exceptions,21
-sdu_top_900,hold_slack_ns,0.007295
+sdu_top_900,hold_slack_ns,0.0073
 sdu_top_900,max_delays_ns,11.111
 sdu_top_900,period_ns,1.111
-sdu_top_900,power_mw,76.1024
-sdu_top_900,setup_slack_ns,0.078445
+sdu_top_900,power_mw,76.1948
+sdu_top_900,setup_slack_ns,0.075669
 sdu_top_900,synth_cells,7015
 sdu_top_900,timed_endpoints,17497
-sdu_top_900,wire_length_um,246494
+sdu_top_900,wire_length_um,247199
 sdu_tracker,bench_commit_stores_per_kcycle,2000
 sdu_tracker,bench_low_credit_release_delay_cycles,75
 sdu_tracker,bench_new_line_stores_per_kcycle,1692
@@ -85,15 +118,15 @@ sdu_tracker_900,bench_commit_stores_per_kcycle,2000
 sdu_tracker_900,bench_low_credit_release_delay_cycles,75
 sdu_tracker_900,bench_new_line_stores_per_kcycle,1692
 sdu_tracker_900,bench_release_latency_cycles,7
-sdu_tracker_900,cell_area_um2,3568.37
+sdu_tracker_900,cell_area_um2,3899.95
 sdu_tracker_900,core_area_um2,6117.48
 sdu_tracker_900,die_area_um2,6117.48
 sdu_tracker_900,excepted_endpoints,0
 sdu_tracker_900,exceptions,4
-sdu_tracker_900,hold_slack_ns,0.005497
+sdu_tracker_900,hold_slack_ns,0.005411
 sdu_tracker_900,period_ns,1.111
-sdu_tracker_900,power_mw,3.66685
-sdu_tracker_900,setup_slack_ns,0.036726
+sdu_tracker_900,power_mw,3.70092
+sdu_tracker_900,setup_slack_ns,0.035785
 sdu_tracker_900,synth_cells,20187
 sdu_tracker_900,timed_endpoints,17219
-sdu_tracker_900,wire_length_um,172223
+sdu_tracker_900,wire_length_um,174003
