@@ -6,7 +6,9 @@ fault was shown by a concrete failing case. Rows DR1 to DR13 are the findings
 of that review. Rows R1 to R4 come from a second reading of the plan against the
 interface specification, and row R5 from the failing case behind the change of
 release 1.1. Rows DR14 to DR16 come from the review of the plan for the 900 MHz
-grade of release 2.0. The plan and the specification carry every fix below.
+grade of release 2.0, and rows DR17 to DR20 from the review of the plan for the
+spare cells and metal-only ECOs of release 2.1. The plan and the specification
+carry every fix below.
 A covering run is named as the testbench runs it (``test=...``). The message
 model and the pipeline model are the two protocol models.
 
@@ -216,3 +218,47 @@ model and the pipeline model are the two protocol models.
        (run grade-01), and the eighth cycle stays margin.
      - ``test=new_line``, ``test=latency`` on RTL and on the routed netlists
      - fixed in 2.0
+   * - DR17
+     - The scan swap turns every D flip-flop into its scan twin by cell type and
+       the stitching chains every scan flop, so tied spare flops would join the
+       chains and never shift, and at the top a flop on no clock stops the
+       stitching. The constraint guard would list their tied clock pins.
+     - serious
+     - Scan insertion, stitching and reordering, the scan chain check and the
+       constraint guard leave ``spare_*`` cells out by name. A register taken
+       by an ECO joins a chain in metal with its new length in the change set,
+       or stays out and is listed.
+     - ``make scan`` and ``make guards-selftest`` on the layouts of 2.1 in
+       release build clean-05, and the scan check of each rehearsal
+       (rehearsal-01, rehearsal-02)
+     - fixed in 2.1
+   * - DR18
+     - If 2.1 were placed again with the spares in it, the chains would be
+       stitched again by location, and sign-off's ``logic`` comparison would
+       report almost every scan flop, whose SI is then driven by another flop.
+     - serious
+     - The spares are seeded into free sites of 2.0's routed layouts in place
+       of fill, every 2.0 cell keeps its master and place, and the frozen check
+       keeps ``logic`` and ``placement`` with the spares excepted.
+     - sign-off ``frozen`` of each ``_900`` level against 2.0's routed DEF,
+       and ``make release-2.0-start``, in clean-05
+     - fixed in 2.1
+   * - DR19
+     - The top's channels hold 57% of its cell area, and 140 spares kept out
+       of them cannot give a 20 um reach there.
+     - serious
+     - The top's clusters cover the channels, the west strip and the south
+       band, and the top's count follows from that grid.
+     - the spare check at the top, and ``make spares-selftest`` with a cluster
+       taken out, in clean-05
+     - see the specification, Spare cells
+   * - DR20
+     - A term added on the tracker's worst path through an RVT spare 20 um away
+       costs 60 to 85 ps at SS, more than the path's +36.7 ps.
+     - serious
+     - Over logic whose 2.0 setup slack at SS is under 80 ps the clusters are
+       dense (5 um reach) and hold SLVT cells, and one rehearsal lands on such
+       logic.
+     - the dense reach of the spare check in clean-05, and the slice
+       rehearsal's sign-off and flat timing (rehearsal-01)
+     - fixed in 2.1

@@ -945,6 +945,83 @@ lengths of 1.1, so the chip's test program for 1.1 serves 2.0; shift runs at
 ``scan_mode`` opens the clock gates and gives the pins control of the resets
 and synchronizers. In ``func`` the scan outputs are held low by ``scan_en``.
 
+Metal-only ECOs
+---------------
+
+Every level of release 2.1 holds spare cells in its base layers, so that a late
+functional fix of a few to some tens of gates can be made in the metal and via
+layers alone, without new base-layer masks. Each level's hand-off holds its
+spare list, ``<level>_spares.tsv``, with the instance, cell, lower-left corner
+in um, orientation, cluster and kind of every spare. A cluster holds a
+``TIELOx1`` and spares of eight kinds (``INVx2``, ``BUFx4f``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2`` and the scan flop
+``SDFHx1``, which has only an inverted output). Regular clusters hold RVT cells
+and dense clusters, over logic whose setup slack at SS was under 80 ps in 2.0,
+SLVT cells. Every input of a spare is on its cluster's tie net and every output
+is open. The mix, the reach and how it is derived are given in the
+specification, Spare cells.
+
+.. list-table:: Spares of release 2.1 (release build clean-05, the same as run spares-01)
+   :header-rows: 1
+
+   * - level
+     - regular clusters
+     - dense clusters
+     - spares
+     - spare flops
+     - reach of every kind
+   * - ``sdu_slice``, in each of the four placements
+     - 15
+     - 110
+     - 1,060
+     - 125
+     - 20 um, and 5 um from the logic under 80 ps
+   * - ``sdu_tracker``
+     - 0
+     - 274
+     - 2,192
+     - 274
+     - 20 um, and 5 um from the logic under 80 ps
+   * - ``sdu_top``
+     - 68
+     - 24
+     - 1,008
+     - 92
+     - 20 um, and 5 um from the logic under 80 ps, but for the spare flops
+       in three stretches of the east strip (up to 24.75 um)
+
+A change is made and judged as a change set in ``eco/NAME``: the level it
+changes (``level``), the RTL patch (``rtl.patch``), the test patch with its
+new testbench case (``test.patch``), the design description's patch that adds
+the case's run (``design.patch``, and ``run`` with its name), the netlist
+edits that map the change onto named spares (``edits.tcl``, hand-written or
+generated from ``change.json`` by ``flow/eco_edits.py``) and the change set's
+sign-off configuration (``signoff.toml``). The edits use five commands:
+``eco_use`` takes a spare of a stated kind, ``eco_net`` makes a net,
+``eco_disconnect`` and ``eco_connect`` move pins, and ``eco_tie`` ties an
+input that the change does not need back to the spare's tie net.
+``make eco-metal ECO=NAME`` applies the patches to a copy of the tree,
+synthesizes the patched RTL for sign-off's equivalence, and runs the stage on
+the level's routed database of the release. The stage stops with a plain
+message on a spare that is absent, already used, of another kind, left with an
+open input, or farther than 20 um from the nearest cell of the design that it
+joins. It adds, removes, moves and resizes no cell, fill and taps included, and
+adds no buffer, routes the changed nets again, and writes the level's GDS, DEF,
+netlist, abstract and timing views with a report of the spares and wire that it
+used, the layers that its wires take and the slack before and after.
+
+A change set's sign-off configuration includes the level's locked ``_900``
+limits and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+``outline`` against the release's routed DEF, and its ``equiv`` and ``rtl``
+checks compare the ECO netlist with the patched RTL. The wires that an ECO
+changes run on M2 to M6 in a partition and M2 to M7 at the top, with the vias
+between them and the V1 vias to the cells' M1 pins. The cells and every layer
+up to M1 stay, which sign-off's ``base_layers`` keep shows. A change in the
+slice is made once in the slice master, so all four placements take it with
+the one new slice GDS, and the top is timed flat with the changed slice. A fix
+that needs more spares than lie within reach, or that cannot meet timing
+without a base-layer change, is reported as such and not forced through.
+
 Power
 -----
 
@@ -1136,6 +1213,49 @@ release build, but for the dates in the GDS and SPEF headers (run clean-02). Rel
 hand-off was built by its release build clean-04 only. The flat timing
 reports and their checks are described in Flat timing, and the budgets in Partition port
 budgets.
+
+Hand-off files that differ from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For release 2.1, ``make handoff-changes`` compares the hand-off with the manifest of
+2.0's (``runs/handoff-2.0.sha256``, from the hand-off of 2.0's release build clean-04).
+The hand-off of 2.1 from its release build clean-05, from the parasitics of the release
+runs, has 8 files the same as 2.0's, 60 that differ and 3 new ones, as did the hand-off that
+``make handoff`` alone built from sign-off's extraction in the working checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - files
+     - state
+     - why
+   * - ``<level>/<level>_spares.tsv``
+     - new
+     - the spare list of each level
+   * - ``sdu_top/pins/``
+     - same
+     - the top's pins and pin orders are 1.1's and 2.0's
+   * - ``<level>/<level>.gds``, ``.v``, ``_*.spef``, ``_*.lib``
+     - differs
+     - the spares and their tie nets, and the wires that the router moved to reach them;
+       every cell of 2.0 keeps its master and place
+   * - ``<level>/<level>.lef``
+     - differs
+     - pins are 2.0's (``flow/compare_abstract.py``), and so are the partitions'
+       routing obstructions; the top's obstructions differ in 616 shapes on M3, 90 on
+       M4 and 4 on M5, where its tie nets and the wires moved for them run, and M1, M2,
+       M6 and M7 are unchanged; the implant layers follow the new spares
+   * - ``<level>/<level>_func.sdc``, ``_shift.sdc``
+     - differs
+     - every delay, drive and load is 2.0's; each is given against a reference register
+       whose clock arrival is nearest the mean, which the rerouted wires changed
+   * - ``flat/``
+     - differs
+     - flat timing of the layouts with spares
+   * - ``budgets.rst``
+     - differs
+     - its flat port table was generated again from clean-04 after 2.0's release commit
 
 Hand-off files that differ from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

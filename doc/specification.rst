@@ -638,6 +638,88 @@ release build clean-04.
      - 156.2 ps
      - top-22
 
+In top-22 the top's 2,904 ``clk`` registers see the edge between 235.8 and
+266.9 ps at SS, a spread of 31.1 ps against the tree builder's bound of 20 ps
+(27.0 ps at FF). The figures in this paragraph and the table come from the
+clock report of top-22 and from a timing of the same routed layout with its
+extracted parasitics, which gives the report's arrival at every register and
+gate to within 0.2 ps. Of the registers, 2,440 lie behind the top's 23 clock
+gates. The 16 gates of ``u_commit`` and the four of ``u_steer`` stand together
+at the west end of the second channel, each within 1 to 10 um of the centroid
+of its 117 or 118 registers, which span 150 to 180 um of the west strip. Each
+gate drives one buffer and 3 to 9 leaf buffers below it. The arrival follows
+the gate and the leaf buffer that drive a register, not its place: the driving
+gate accounts for 64% of the variance of the arrivals and the leaf buffer for
+97%, a fit on x and y for 7%, and the earliest and latest registers lie about
+6 um apart.
+
+The late end is set by ``u_steer`` gates 1 to 3. The tree reaches them at
+169.8 to 173.1 ps through six buffer stages and a trunk that runs south to
+y 102 um and back, 20 ps after the commit gates beside them. Their routed trees
+below the gate take 65.0 to 69.7 ps, against 70.3 to 75.9 ps under the commit
+gates, so the offset is not taken back, and their 354 registers arrive 14 to
+15 ps after the mean of the ungated ones (243.7 ps). The early end is set by
+106 ungated registers at the north end of the strip and in the third and
+fourth channels, whose four leaf buffers stand one stage nearer the root and
+see the edge at 205 to 206 ps against 210 to 219 ps for the other ungated
+leaves.
+
+.. list-table:: ``clk`` arrival in top-22 at SS by group, ps
+   :header-rows: 1
+
+   * - group
+     - registers
+     - edge at the gate
+     - gate to register
+     - arrival
+   * - ungated, eight buffer stages
+     - 106
+     - none
+     - none
+     - 235.8 to 245.2
+   * - ungated, nine buffer stages
+     - 358
+     - none
+     - none
+     - 239.9 to 250.3
+   * - 13 commit gates, two levels below
+     - 1,521
+     - 149.1 to 152.2
+     - 70.3 to 75.9
+     - 236.9 to 261.8
+   * - 3 commit gates, three levels below
+     - 351
+     - 140.9 to 141.5
+     - 88.8 to 92.9
+     - 239.2 to 257.4
+   * - 3 counter gates
+     - 96
+     - 197.2 to 197.5
+     - 30.3 to 32.4
+     - 244.4 to 249.2
+   * - steer gate 0
+     - 118
+     - 162.8
+     - 67.8
+     - 241.8 to 255.9
+   * - steer gates 1 to 3
+     - 354
+     - 169.8 to 173.1
+     - 65.0 to 69.7
+     - 247.2 to 266.9
+
+A new layout would gain little from the gates' sizes or places, because each
+gate drives one buffer and already stands at the centroid of its registers.
+Balancing the gated branches on their routed delays is estimated to bring the
+spread to about 23 ps, since one gate's registers still lie up to 19.8 ps apart.
+One copy of each gate for each of its 101 gated leaf buffers, placed at that
+leaf, would put the long wires into the ungated trunk that the tree builder
+balances, and is estimated at 11 to 15 ps, since the ungated tree of top-22
+holds its own 464 registers within 14.6 ps. A clock-net rule alone is estimated
+to move the late registers by 2 to 5 ps. These estimates move the routed
+arrivals of top-22 by group and are not results of a layout. The top is not
+laid out again in release 2.1, whose spare stage leaves its clock tree as it is.
+
 ``pclk`` (100 MHz, asynchronous to ``clk``) is used only by the APB block.
 Every crossing between the two clocks goes through a two-flop synchronizer
 behind the wrapper ``sdu_sync``. Multi-bit values cross with a request and
@@ -913,6 +995,208 @@ and 6.3 mV.
 The analysis assumes 1.5 mW per SRAM, 7.5 mW per slice and 30 mW for the 20
 macros. The power of the logic comes from the activity of the sustained
 workload.
+
+Spare cells
+-----------
+
+Release 2.1 holds spare cells in the base layers of every level, so that a late
+functional fix of a few to some tens of gates can be made in the metal and via
+layers alone. The spares are seeded into free sites of release 2.0's routed
+layouts, where fill stood, after routing. Every cell of 2.0 keeps its master,
+place and orientation, the tie nets are routed incrementally, the fill is put
+back around the spares, and each level's finish, GDS and views are written
+again. The slice master carries its spares into all four placements.
+
+Each cluster holds spares of eight kinds and one ``TIELOx1`` tie cell. Every
+input of a spare, a spare flop's ``CLK``, ``D``, ``SE`` and ``SI`` included, is
+on the net of its cluster's tie cell, and every output is unconnected, so no
+spare switches, none is a clock-tree sink and none loads the design. Regular
+clusters hold RVT cells and dense clusters SLVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a regular cluster
+     - in a dense cluster
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - 1
+   * - ``buf``
+     - ``BUFx4f``
+     - 2
+     - 1
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - 1
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - 1
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - 1
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     - 1
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - 1
+   * - ``dff``
+     - ``SDFHx1``, the design's scan flop
+     - 1
+     - 1
+
+A spare is named ``spare_<cluster>_<kind>_<n>`` and a tie cell
+``spare_tie_<cluster>``, where the cluster is ``rNNN`` (regular) or ``dNNN``
+(dense). Scan insertion, stitching and reordering, the scan chain check and
+the constraint guard leave every ``spare_*`` cell out by name, and the spares
+and their tie nets are marked ``dont_touch``, so that repair, resizing and
+buffering leave them alone. The scan chains keep their order and lengths
+(2,904, 96, 4,052 and 4 x 7,143). A register that an ECO takes from the spares
+either joins a chain in metal, with the new length given by its change set, or
+stays out of the chains and is listed.
+
+Reach
+~~~~~
+
+Reach is the Manhattan distance from a point to the centre of the nearest spare
+of a kind, as a new wire would run. An ECO gate with its new wire costs about
+60 to 85 ps at SS at 20 um with RVT cells: about 4 fF of wire and pin, 51 to
+66 ps of cell and 10 to 20 ps more on the original driver. That is more than
+the least setup slacks of release 2.0 at SS (+51.0 ps in the slice, +36.7 ps in
+the tracker), so a 20 um reach serves only logic with ample slack. At 5 um the
+wire and pin load falls to about 1.5 fF, and an SLVT cell is about a third
+faster than its RVT twin, which brings the cost to an estimated 30 to 45 ps.
+Every point of each level's standard-cell area therefore lies within 20 um of a
+spare of every kind, and every cell whose 2.0 setup slack at SS is under 80 ps
+lies within 5 um of an SLVT spare of every kind. A fix on logic with less than
+about 45 ps of slack can still miss timing and must then be reported as such.
+
+The stage times the routed level at SS with its own extraction, whose least
+slacks read 13 to 37 ps below sign-off's, so the set of cells under 80 ps is
+the larger one. Dense clusters are placed on a lattice of 3.3 um pitch turned
+by 45 degrees, at each lattice point within 3.3 um of such a cell, then one
+cluster at a time at the cell farthest from its farthest kind until each is
+within 4.5 um. Regular clusters then go at the point of the rows farthest from
+its farthest kind until every point is within 19.5 um. Each spare takes the
+free site nearest to its point, in place of fill, and a point that a cluster
+of its own cannot bring into reach gets none and is reported. The project's
+spare check measures the reach by kind over sample points every 1 um along
+the middle of each row, and the dense reach from the centre of each listed
+cell.
+
+The table gives the spares of release 2.1 in the layouts of run spares-01, which
+the release build clean-05 laid out again with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sdu_slice``
+     - ``sdu_tracker``
+     - ``sdu_top``
+   * - cells under 80 ps at SS, by the stage's timing
+     - 1,192
+     - 5,590
+     - 67
+   * - dense clusters, SLVT
+     - 110
+     - 274
+     - 24
+   * - regular clusters, RVT
+     - 15
+     - 0
+     - 68
+   * - spares of each of ``inv``, ``buf``, ``nand2``, ``nor2``
+     - 140
+     - 274
+     - 160
+   * - spares of each of ``aoi22``, ``oai22``, ``xor2``, ``dff``
+     - 125
+     - 274
+     - 92
+   * - spares in all, and tie cells
+     - 1,060 and 125
+     - 2,192 and 274
+     - 1,008 and 92
+   * - spares against the level's placed logic cells
+     - 4.03%
+     - 9.44%
+     - 6.67%
+   * - utilization without and with the spares
+     - 55.91%, 57.41%
+     - 58.67%, 64.09%
+     - 82.19%, 82.40% of the core with the partitions
+   * - SLVT share of cells without and with the spares
+     - 9.12%, 12.33%
+     - 6.46%, 15.44%
+     - 5.53%, 6.49%
+   * - largest reach of a kind over the rows
+     - 19.05 um (``oai22``)
+     - 15.86 um (``inv``)
+     - 24.75 um (``dff``), 19.37 um (``oai22``) for the others
+   * - largest reach of an SLVT kind from the logic under 80 ps
+     - 4.48 um
+     - 4.78 um
+     - 4.18 um
+
+The plan expected about 560 spares in the slice, 480 in the tracker and 300 at
+the top, and under one point of utilization at each level. The logic under
+80 ps is larger than that estimate assumed: in the tracker 5,590 of its 22,981
+cells, in 233 of its 245 squares of 5 um, so the dense clusters cover nearly
+the whole tracker. At the top, the channels, the west strip and the south
+band are narrow, so a regular cluster covers less area than in a partition.
+
+At the top, the spare flops miss the 20 um reach in three stretches of the
+east strip beside the slices' bank ports, where the nearest spare flop is up to
+24.75 um away. The strip is 1.62 um wide (30 sites) and holds release 2.0's port
+buffers, and in those stretches no row has the 25 free sites that an
+``SDFHx1`` takes, while every 2.0 cell keeps its place. The other seven kinds
+reach the strip. The miss stands open with its figure.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A late fix is made as a change set on the routed database of the release with
+its spares, by ``make eco-metal``. The change set holds the RTL and test patches,
+which make applies to a copy of the tree, and the netlist edits that map the
+change onto named spares. The stage connects the spares, adds, removes, moves
+and resizes no cell and adds no buffer, routes the changed nets again and writes
+the level's GDS, DEF, netlist, abstract and timing views. It stops on a spare
+that is absent, already used, of another kind, left with an open input, or
+farther than 20 um from the nearest cell of the design that it joins. The
+change set's sign-off keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``
+and ``outline`` against the release's routed DEF, and compares the ECO netlist
+with the patched RTL. The integration notes tell how a change set is made.
+
+Two rehearsals prove the stage. They are not part of any release.
+
+* In the slice, ``eco/slice_stream`` bounds how long a stream of stores into one
+  owned line can hold back that line's bank write. A four-bit count of the
+  stores that join owned buffers is cleared whenever the bank stage selects a
+  write, and once it reaches 15 the next store waits, counted in ``STALL_SQ``,
+  until a write is selected, after which it takes a new buffer linked behind the
+  old one. Its case ``test=stream`` streams 160 stores into one line and fails
+  on the release's RTL, where the line is written only after the stream. The
+  change takes 28 dense SLVT spares, four of them flops, and reads the store
+  condition at net ``net2599``, whose setup slack at SS was 66.7 ps in 2.0 by the
+  stage's timing.
+* At the top, ``eco/top_ready`` takes ``cmt_core_ready`` as high only when it
+  was high in two successive cycles, so a one-cycle pulse cannot raise
+  ``cmt_sdu_ready`` and start the credit return. Its case ``test=core_ready``
+  gives such a pulse after power-on and after a core reset, and fails on the
+  release's RTL. The change takes three regular spares, one of them a flop.
+
+The flops that the rehearsals take stay out of the scan chains, whose lengths
+are unchanged: ``spare_d065_dff_0``, ``spare_d107_dff_0``, ``spare_d084_dff_0``
+and ``spare_d109_dff_0`` in the slice, and ``spare_r035_dff_0`` at the top.
 
 Derived sizes and margins
 -------------------------
