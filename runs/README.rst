@@ -50,3 +50,15 @@ with the grade's constraints, the flow's slack after the repair at global route,
 global-route edges over capacity after that repair. ``clean-04.rst`` records the release
 build of release 2.0. ``handoff-1.1.sha256`` is the manifest of 1.1's hand-off against which
 ``make handoff-changes`` compares 2.0's.
+
+Release 2.1 adds spare cells and a metal-only ECO stage to release 2.0. ``spares-01.rst``
+records the spare stage on 2.0's layouts laid out again in the working checkout (slice-14,
+tracker-11 and top-23, whose rows give sign-off's slacks with the spares) and the sign-off
+runs with ``--record`` that renewed ``runs/signoff.csv``. ``rehearsal-01.rst`` and
+``rehearsal-02.rst`` record the two rehearsals of the ECO stage, in the slice master and in
+the top's own logic, each with its sign-off run, scan check and flat timing; the rehearsals'
+rows in ``runs/signoff.csv`` are those of their runs. ``release-2.0-routed.sha256`` holds the
+checksums of 2.0's routed DEFs from clean-04, the start of 2.1's frozen checks, and
+``handoff-2.0.sha256`` the manifest of 2.0's hand-off, against which ``make handoff-changes``
+compares 2.1's. ``clean-05.rst`` records the release build of release 2.1, whose
+layouts are spares-01's again, and the rehearsals were run on its layouts.
