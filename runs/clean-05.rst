@@ -33,7 +33,13 @@ The clone did not yet have the locked limits beside it when the slice's and the 
 runs started, so their ``lock`` checks compared nothing and stood as not applicable; it had
 them from the top's run on, whose ``lock`` check passed. ``signoff run --only lock`` of each partition in the
 same clone, with an output folder of its own, then passed (3 of 3 items each), as did
-``signoff lock`` (0 of 16 locked files missing or changed).
+``signoff lock`` (0 of 16 locked files missing or changed). After the rehearsals, whole runs
+of both partitions with the release bars in the same clone, each with an output folder of
+its own and the limits beside the clone, passed with ``lock`` among their checks and the
+same figures (17 and 16 minutes; the record check matched every figure)::
+
+   SIGNOFF PASS sdu_slice_900: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS sdu_tracker_900: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
 
 Each level signs off with its frozen check against 2.0's routed DEF of the same level,
 keeping logic, placement, ports, pins, pin order and outline with the ``spare_*`` cells and
