@@ -166,8 +166,15 @@ the manifest of 2.0's hand-off (``runs/handoff-2.0.sha256``):
    8 same 0 dates 60 differs 3 new 0 gone
 
 The same files are the top's five pin files and the three stage markers, the new ones the
-three spare lists, and the rest differ as the integration notes say, as in the hand-off that
-``make handoff`` alone built in the working checkout.
+three spare lists, and the rest differ as the integration notes say.
+
+``make handoff`` alone then ran in the same clone with the first hand-off moved aside (from
+17:46 UTC to 18:04, exit status 0). Alone it takes sign-off's extraction of each level in
+a folder of its own (``signoff run --only parasitics``) and runs flat timing on those, and
+``flow/handoff_diff.py`` compared the two hand-offs: 57 files the same, the nine SPEF files
+differing in their dates only, and the five flat-timing summaries in the paths of their
+inputs and their run times only (the same slacks: +35.8 ps setup at SS, +6.8 ps hold at FF).
+Against 2.0's manifest it gave the same ``8 same 0 dates 60 differs 3 new 0 gone``.
 
 Rehearsals
 ----------
