@@ -1221,7 +1221,7 @@ For release 2.1, ``make handoff-changes`` compares the hand-off with the manifes
 2.0's (``runs/handoff-2.0.sha256``, from the hand-off of 2.0's release build clean-04).
 The hand-off of 2.1 from its release build clean-05, from the parasitics of the release
 runs, has 8 files the same as 2.0's, 60 that differ and 3 new ones, as did the hand-off that
-``make handoff`` alone built from sign-off's extraction in the working checkout.
+``make handoff`` alone built from sign-off's extraction in the same build.
 
 .. list-table::
    :header-rows: 1
