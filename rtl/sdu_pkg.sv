@@ -21,6 +21,8 @@ package sdu_pkg;
   localparam int COMMIT_DEPTH = 16;
   localparam int SLICE_FIFO_DEPTH = 8;
   localparam int REQUEST_FIFO_DEPTH = 4;
+  localparam int PROBE_LANES = 2;
+  localparam int PROBE_CREDITS = 4;
 
   // limit defaults and legal ranges
   localparam int LIMIT_EPOCHS_MIN = 2;

@@ -39,10 +39,10 @@ module sdu_tracker
   input  logic [1:0]   l2_ack_valid,
   input  logic [17:0]  l2_ack_id,
   input  logic [3:0]   l2_ack_way,
-  input  logic         l2_prb_valid,
-  input  logic [39:0]  l2_prb_line,
-  output logic         l2_prb_credit,
-  output logic         l2_prs_valid,
+  input  logic [1:0]   l2_prb_valid,
+  input  logic [79:0]  l2_prb_line,
+  output logic [1:0]   l2_prb_credit,
+  output logic [1:0]   l2_prs_valid,
   output logic         l2_sdu_ready,
   input  logic         l2_agent_ready,
 
@@ -73,8 +73,8 @@ module sdu_tracker
   logic [1:0]                               ack_valid_q;
   logic [1:0][L2_ID_WIDTH-1:0]              ack_id_q;
   logic [1:0][1:0]                          ack_way_q;
-  logic                                     probe_valid_q;
-  logic [LINE_WIDTH-1:0]                    probe_line_q;
+  logic [PROBE_LANES-1:0]                   probe_valid_q;
+  logic [PROBE_LANES-1:0][LINE_WIDTH-1:0]   probe_line_q;
   logic                                     agent_ready_q;
 
   always_ff @(posedge clk) begin
@@ -82,7 +82,7 @@ module sdu_tracker
       done_valid_q <= '0;
       drained_q <= '0;
       ack_valid_q <= '0;
-      probe_valid_q <= 1'b0;
+      probe_valid_q <= '0;
       agent_ready_q <= 1'b0;
     end else begin
       done_valid_q <= done_valid;
@@ -221,11 +221,12 @@ module sdu_tracker
   logic [BANKS-1:0][1:0][1:0]               bank_slice;
   logic [BANKS-1:0][1:0][LB_INDEX_WIDTH-1:0] bank_buffer;
   logic [BANKS-1:0][1:0]                    bank_conflict;
-  logic                                     probe_apply;
-  logic [BANKS-1:0][EPOCHS-1:0]             bank_revoke_epoch;
-  logic [BANKS-1:0][LB_ENTRIES-1:0]         bank_revoke;
-  logic [BANKS-1:0][LB_ENTRIES-1:0]         bank_hold;
-  logic [BANKS-1:0]                         bank_holding;
+  logic [PROBE_LANES-1:0]                   probe_apply;
+  logic [PROBE_LANES-1:0][LINE_WIDTH-1:0]   probe_line;
+  logic [BANKS-1:0][PROBE_LANES-1:0][EPOCHS-1:0]     bank_revoke_epoch;
+  logic [BANKS-1:0][PROBE_LANES-1:0][LB_ENTRIES-1:0] bank_revoke;
+  logic [BANKS-1:0][PROBE_LANES-1:0][LB_ENTRIES-1:0] bank_hold;
+  logic [BANKS-1:0][PROBE_LANES-1:0]                 bank_holding;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sdu_tracker_bank #(
@@ -260,7 +261,7 @@ module sdu_tracker
       .lookup_buffer(bank_buffer[bank]),
       .lookup_conflict(bank_conflict[bank]),
       .probe_valid(probe_apply),
-      .probe_line(probe_line_q),
+      .probe_line(probe_line),
       .revoke_epoch(bank_revoke_epoch[bank]),
       .revoke_buffers(bank_revoke[bank]),
       .hold_buffers(bank_hold[bank]),
@@ -305,7 +306,7 @@ module sdu_tracker
   assign ack_unexpected = |(ack_valid_q & ~ack_accept);
 
   // epoch counts, release and retirement
-  logic [EPOCHS-1:0]                        revoke_epoch;
+  logic [PROBE_LANES-1:0][EPOCHS-1:0]       revoke_epoch;
 
   always_comb begin
     revoke_epoch = '0;
@@ -360,42 +361,103 @@ module sdu_tracker
     .credit_overflow(credit_overflow)
   );
 
-  // probe credit and response
-  logic probe_open_q;
-  logic probe_busy_q;
-  logic probe_error;
-  logic probe_respond;
-  logic probe_holding;
-  logic first_credit;
+  // probe lanes: credits, waiting probes and responses
+  localparam int PROBE_QUEUE = PROBE_CREDITS - 1;
+  localparam int PROBE_COUNT_WIDTH = $clog2(PROBE_CREDITS + 1);
 
-  assign probe_apply = probe_valid_q && probe_open_q;
-  assign probe_error = probe_valid_q && !probe_open_q;
-  assign probe_holding = |bank_holding;
-  assign probe_respond = (probe_apply || probe_busy_q) && !probe_holding;
+  logic first_credit;
+  logic [PROBE_LANES-1:0] probe_error;
+  logic [PROBE_LANES-1:0] probe_respond;
+  logic [PROBE_LANES-1:0] probe_holding;
+
   assign first_credit = agent_ready_q && !agent_seen_q;
+
+  always_comb begin
+    probe_holding = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe_holding |= bank_holding[bank];
+    end
+  end
+
+  for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_probe
+    logic [PROBE_COUNT_WIDTH-1:0]       open_q;
+    logic [PROBE_COUNT_WIDTH-1:0]       owed_q;
+    logic                               busy_q;
+    logic [$clog2(PROBE_QUEUE+1)-1:0]   count_q;
+    logic [PROBE_QUEUE-1:0][LINE_WIDTH-1:0] queue_q;
+    logic                               arrived;
+    logic                               waiting;
+    logic                               push;
+    logic                               pop;
+    logic                               credit;
+
+    assign arrived = probe_valid_q[lane] && open_q != '0;
+    assign probe_error[lane] = probe_valid_q[lane] && open_q == '0;
+    assign waiting = count_q != '0;
+
+    // a probe waits while an earlier one of its lane is held or waits
+    assign probe_apply[lane] = !busy_q && (waiting || arrived);
+    assign probe_line[lane] = waiting ? queue_q[0] : probe_line_q[lane];
+    assign pop = !busy_q && waiting;
+    assign push = arrived && (busy_q || waiting);
+
+    assign probe_respond[lane] = (probe_apply[lane] || busy_q) && !probe_holding[lane];
+
+    // Initial credits go out one per cycle, and a response's credit that meets one of them
+    // is owed until the next free cycle.
+    assign credit = first_credit || probe_respond[lane] || owed_q != '0;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        open_q <= '0;
+        owed_q <= '0;
+        busy_q <= 1'b0;
+        count_q <= '0;
+        l2_prb_credit[lane] <= 1'b0;
+        l2_prs_valid[lane] <= 1'b0;
+      end else begin
+        open_q <= open_q - PROBE_COUNT_WIDTH'(arrived) + PROBE_COUNT_WIDTH'(l2_prb_credit[lane]);
+        if (first_credit) begin
+          owed_q <= PROBE_COUNT_WIDTH'(PROBE_CREDITS - 1) + PROBE_COUNT_WIDTH'(probe_respond[lane]);
+        end else if (owed_q != '0) begin
+          owed_q <= owed_q - PROBE_COUNT_WIDTH'(1) + PROBE_COUNT_WIDTH'(probe_respond[lane]);
+        end
+        busy_q <= probe_holding[lane];
+        count_q <= count_q + $bits(count_q)'(push) - $bits(count_q)'(pop);
+        l2_prb_credit[lane] <= credit;
+        l2_prs_valid[lane] <= probe_respond[lane];
+      end
+    end
+
+    // waiting probes, oldest first
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < PROBE_QUEUE; slot++) begin
+        if (push && slot == int'(count_q) - int'(pop)) begin
+          queue_q[slot] <= probe_line_q[lane];
+        end else if (pop && slot < PROBE_QUEUE - 1) begin
+          queue_q[slot] <= queue_q[slot + 1];
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count_q == $bits(count_q)'(PROBE_QUEUE)));
+    assert property (@(posedge clk) disable iff (!reset_n) open_q <= PROBE_COUNT_WIDTH'(PROBE_CREDITS));
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       agent_seen_q <= 1'b0;
-      probe_open_q <= 1'b0;
-      probe_busy_q <= 1'b0;
-      l2_prb_credit <= 1'b0;
-      l2_prs_valid <= 1'b0;
       l2_sdu_ready <= 1'b0;
     end else begin
       agent_seen_q <= agent_seen_q | agent_ready_q;
-      probe_open_q <= (probe_open_q && !probe_apply) || l2_prb_credit;
-      probe_busy_q <= probe_holding;
-      l2_prb_credit <= probe_respond || first_credit;
-      l2_prs_valid <= probe_respond;
       l2_sdu_ready <= 1'b1;
     end
   end
 
-  // slice outputs
-  logic [LB_ENTRIES-1:0] revoke_buffers;
-  logic [LB_ENTRIES-1:0] hold_buffers;
-  logic [1:0]            error_q;
+  // slice outputs, each lane's masks to the slice of its line
+  logic [PROBE_LANES-1:0][LB_ENTRIES-1:0] revoke_buffers;
+  logic [PROBE_LANES-1:0][LB_ENTRIES-1:0] hold_buffers;
+  logic [1:0]                             error_q;
 
   always_comb begin
     revoke_buffers = '0;
@@ -417,10 +479,12 @@ module sdu_tracker
         for (int lane = 0; lane < 2; lane++) begin
           grant_valid[2*slice + lane] <= ack_count[lane] && lookup_slice[lane] == 2'(slice);
         end
-        revoke_mask[LB_ENTRIES*slice +: LB_ENTRIES] <= (probe_line_q[1:0] == 2'(slice)) ? revoke_buffers : '0;
-        hold_mask[LB_ENTRIES*slice +: LB_ENTRIES] <= (probe_line_q[1:0] == 2'(slice)) ? hold_buffers : '0;
+        revoke_mask[LB_ENTRIES*slice +: LB_ENTRIES] <= ((probe_line[0][1:0] == 2'(slice)) ? revoke_buffers[0] : '0)
+                                                     | ((probe_line[1][1:0] == 2'(slice)) ? revoke_buffers[1] : '0);
+        hold_mask[LB_ENTRIES*slice +: LB_ENTRIES] <= ((probe_line[0][1:0] == 2'(slice)) ? hold_buffers[0] : '0)
+                                                   | ((probe_line[1][1:0] == 2'(slice)) ? hold_buffers[1] : '0);
       end
-      error_q <= {probe_error, ack_unexpected};
+      error_q <= {|probe_error, ack_unexpected};
     end
   end
 
@@ -442,13 +506,15 @@ module sdu_tracker
   // scan chains are stitched after synthesis
   assign scan_out = 1'b0;
 
-  // one probe revokes at most one entry of an epoch, so each count rises by one at most
-  for (genvar epoch = 0; epoch < EPOCHS; epoch++) begin : g_check
-    logic [BANKS-1:0] revoke_banks;
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_bit
-      assign revoke_banks[bank] = bank_revoke_epoch[bank][epoch];
+  // one probe revokes at most one entry of an epoch, so each lane adds one to a count at most
+  for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_check_lane
+    for (genvar epoch = 0; epoch < EPOCHS; epoch++) begin : g_check
+      logic [BANKS-1:0] revoke_banks;
+      for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_bit
+        assign revoke_banks[bank] = bank_revoke_epoch[bank][lane][epoch];
+      end
+      assert property (@(posedge clk) disable iff (!reset_n) (revoke_banks & (revoke_banks - BANKS'(1))) == '0);
     end
-    assert property (@(posedge clk) disable iff (!reset_n) (revoke_banks & (revoke_banks - BANKS'(1))) == '0);
   end
 
 endmodule

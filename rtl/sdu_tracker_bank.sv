@@ -38,13 +38,13 @@ module sdu_tracker_bank
   output logic [1:0][LB_INDEX_WIDTH-1:0]       lookup_buffer,
   output logic [1:0]                           lookup_conflict,
 
-  // probe
-  input  logic                                 probe_valid,
-  input  logic [LINE_WIDTH-1:0]                probe_line,
-  output logic [EPOCHS-1:0]                    revoke_epoch,
-  output logic [LB_ENTRIES-1:0]                revoke_buffers,
-  output logic [LB_ENTRIES-1:0]                hold_buffers,
-  output logic                                 holding,
+  // probes, one per lane
+  input  logic [PROBE_LANES-1:0]                 probe_valid,
+  input  logic [PROBE_LANES-1:0][LINE_WIDTH-1:0] probe_line,
+  output logic [PROBE_LANES-1:0][EPOCHS-1:0]     revoke_epoch,
+  output logic [PROBE_LANES-1:0][LB_ENTRIES-1:0] revoke_buffers,
+  output logic [PROBE_LANES-1:0][LB_ENTRIES-1:0] hold_buffers,
+  output logic [PROBE_LANES-1:0]                 holding,
 
   // completion
   input  logic [SLICES-1:0]                    done_valid,
@@ -65,7 +65,7 @@ module sdu_tracker_bank
   logic [EPOCH_WIDTH-1:0]    epoch_q [ENTRIES];
   logic [LB_INDEX_WIDTH-1:0] buffer_q [ENTRIES];
   logic [LINE_WIDTH-1:0]     line_q [ENTRIES];
-  logic [ENTRIES-1:0]        holding_q;
+  logic [PROBE_LANES-1:0][ENTRIES-1:0] holding_q;
   logic [ENTRIES-1:0]        candidate_q;
   logic [ENTRIES-1:1]        send_mask_q;
   logic [ENTRIES-1:0]        class_q;
@@ -77,14 +77,16 @@ module sdu_tracker_bank
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] owned;
   logic [ENTRIES-1:0] entry_released;
+  logic [PROBE_LANES-1:0][ENTRIES-1:0] lane_hit;
   logic [ENTRIES-1:0] probe_hit;
   logic [ENTRIES-1:0] ack_hit;
   logic [ENTRIES-1:0] allocate;
   logic [ENTRIES-1:0] sent;
+  logic [PROBE_LANES-1:0][ENTRIES-1:0] lane_revoke;
+  logic [PROBE_LANES-1:0][ENTRIES-1:0] hold;
   logic [ENTRIES-1:0] revoke;
-  logic [ENTRIES-1:0] hold;
   logic [ENTRIES-1:0] done;
-  logic [ENTRIES-1:0] holding_next;
+  logic [PROBE_LANES-1:0][ENTRIES-1:0] holding_next;
   logic [EPOCHS-1:0]  epoch_hot [ENTRIES];
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] vector);
@@ -99,16 +101,25 @@ module sdu_tracker_bank
     assign owned[entry] = (state_q[entry] == OWN);
     assign epoch_hot[entry] = EPOCHS'(1) << epoch_q[entry];
     assign entry_released[entry] = |(epoch_hot[entry] & released);
-    assign probe_hit[entry] = probe_valid && (line_q[entry] == probe_line);
+    for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_lane
+      assign lane_hit[lane][entry] = probe_valid[lane] && (line_q[entry] == probe_line[lane]);
+    end
+    assign probe_hit[entry] = lane_hit[0][entry] | lane_hit[1][entry];
     assign ack_hit[entry] = |(ack_accept & {ack_select[1][entry], ack_select[0][entry]});
     assign done[entry] = owned[entry] && done_valid[line_q[entry][1:0]]
                          && (done_buffer[line_q[entry][1:0]] == buffer_q[entry]);
   end
 
-  // probe outcome per entry
-  assign revoke = probe_hit & owned & ~entry_released;
-  assign hold = probe_hit & entry_released & ((owned & ~done) | ack_hit);
-  assign holding_next = (holding_q | hold) & ~done;
+  // probe outcome per entry, a revoke counted on the first lane that hits
+  assign lane_revoke[0] = lane_hit[0] & owned & ~entry_released;
+  assign lane_revoke[1] = lane_hit[1] & ~lane_hit[0] & owned & ~entry_released;
+  assign revoke = lane_revoke[0] | lane_revoke[1];
+
+  for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_hold
+    assign hold[lane] = lane_hit[lane] & entry_released & ((owned & ~done) | ack_hit);
+    assign holding_next[lane] = (holding_q[lane] | hold[lane]) & ~done;
+    assign holding[lane] = |holding_next[lane];
+  end
 
   // candidate for the next allocation
   logic [ENTRIES-1:0] spare;
@@ -244,15 +255,15 @@ module sdu_tracker_bank
     done_found = '0;
     unreleased = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      revoke_epoch |= revoke[entry] ? epoch_hot[entry] : '0;
-      revoke_buffers |= revoke[entry] ? (LB_ENTRIES'(1) << buffer_q[entry]) : '0;
-      hold_buffers |= hold[entry] ? (LB_ENTRIES'(1) << buffer_q[entry]) : '0;
+      for (int lane = 0; lane < PROBE_LANES; lane++) begin
+        revoke_epoch[lane] |= lane_revoke[lane][entry] ? epoch_hot[entry] : '0;
+        revoke_buffers[lane] |= lane_revoke[lane][entry] ? (LB_ENTRIES'(1) << buffer_q[entry]) : '0;
+        hold_buffers[lane] |= hold[lane][entry] ? (LB_ENTRIES'(1) << buffer_q[entry]) : '0;
+      end
       done_found |= done[entry] ? (SLICES'(1) << line_q[entry][1:0]) : '0;
       unreleased += $bits(unreleased)'(!free[entry] && !entry_released[entry]);
     end
   end
-
-  assign holding = |holding_next;
 
   // entry state
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -336,13 +347,15 @@ module sdu_tracker_bank
   assert property (@(posedge clk) disable iff (!rst_n) !send_taken || send_ready);
   assert property (@(posedge clk) disable iff (!rst_n) !write_enable || write_expected);
 
-  // a probe revokes one entry of an epoch at most, so each epoch count rises by one at most
-  for (genvar epoch = 0; epoch < EPOCHS; epoch++) begin : g_check
-    logic [ENTRIES-1:0] revoke_of_epoch;
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_bit
-      assign revoke_of_epoch[entry] = revoke[entry] && epoch_hot[entry][epoch];
+  // a probe revokes one entry of an epoch at most, so each lane adds one to an epoch count at most
+  for (genvar lane = 0; lane < PROBE_LANES; lane++) begin : g_check_lane
+    for (genvar epoch = 0; epoch < EPOCHS; epoch++) begin : g_check
+      logic [ENTRIES-1:0] revoke_of_epoch;
+      for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_bit
+        assign revoke_of_epoch[entry] = lane_revoke[lane][entry] && epoch_hot[entry][epoch];
+      end
+      assert property (@(posedge clk) disable iff (!rst_n) (revoke_of_epoch & (revoke_of_epoch - ENTRIES'(1))) == '0);
     end
-    assert property (@(posedge clk) disable iff (!rst_n) (revoke_of_epoch & (revoke_of_epoch - ENTRIES'(1))) == '0);
   end
 
 endmodule

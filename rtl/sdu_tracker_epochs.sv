@@ -7,7 +7,7 @@ module sdu_tracker_epochs
   // count changes of this cycle
   input  logic [SLICES-1:0]                  accept,
   input  logic [SLICES-1:0][EPOCH_WIDTH-1:0] accept_epoch,
-  input  logic [EPOCHS-1:0]                  revoke_epoch,
+  input  logic [PROBE_LANES-1:0][EPOCHS-1:0] revoke_epoch,
   input  logic [1:0]                         ack_count,
   input  logic [1:0][EPOCH_WIDTH-1:0]        ack_epoch,
 
@@ -43,7 +43,7 @@ module sdu_tracker_epochs
 
   always_comb begin
     for (int epoch = 0; epoch < EPOCHS; epoch++) begin
-      increase[epoch] = 3'(revoke_epoch[epoch]);
+      increase[epoch] = 3'(revoke_epoch[0][epoch]) + 3'(revoke_epoch[1][epoch]);
       decrease[epoch] = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
         increase[epoch] += 3'(accept[slice] && accept_epoch[slice] == EPOCH_WIDTH'(epoch));
