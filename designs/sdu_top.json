@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "pclk",
@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=hazards",
       "+test=model",
-      "+test=l2_order"
+      "+test=l2_order",
+      "+test=full_l1d"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     }
   ],
   "reset": {
@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=hazards",
       "+test=model",
-      "+test=l2_order"
+      "+test=l2_order",
+      "+test=full_l1d"
     ]
   },
   "spec": "doc/interface.rst",

@@ -90,6 +90,20 @@ min = 1676
 figure = "bench_low_credit_release_delay_cycles"
 max = 80
 
+# throughput once every L1D set is full, each new line taking its way by a probe (L2 rule 3):
+# the sustained workload, two stores per line, and one store per line
+[[goal]]
+figure = "bench_full_l1d_commit_stores_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_full_l1d_two_per_line_stores_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_full_l1d_new_line_stores_per_kcycle"
+min = 1676
+
 # the outline of releases 1.0 and 1.1: 176.64 x 353.28 um
 [[goal]]
 figure = "die_area_um2"

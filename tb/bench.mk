@@ -6,13 +6,13 @@ BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v
 BENCH_FILES := tb/sdu_tb_log.sv tb/sdu_tb_random.sv tb/sdu_tb_directory.sv tb/sdu_tb_reference.sv \
                tb/sdu_tb_core.sv tb/sdu_tb_l2.sv tb/sdu_tb_bank.sv tb/sdu_tb_apb.sv tb/sdu_tb.sv
 BENCH_PROGRAM := $(BENCH_DIR)/obj/sdu_tb
-BENCH_PERIOD_NS := 1.25
+BENCH_PERIOD_NS := 1.111
 BENCH_JOBS ?= 4
 BENCH_OPT ?= -O1
 
 # one run per entry, plusargs separated by commas
 BENCH_RUNS := test=workload test=new_line test=latency test=random,seed=1 test=random,seed=2 \
-              test=limits test=errors test=resets test=hazards test=model test=l2_order
+              test=limits test=errors test=resets test=hazards test=model test=l2_order test=full_l1d
 
 .PHONY: bench bench-build
 

@@ -59,10 +59,10 @@ module sdu_tb;
   logic [1:0] l2_ack_valid;
   logic [17:0] l2_ack_id;
   logic [3:0] l2_ack_way;
-  logic l2_prb_valid;
-  logic [39:0] l2_prb_line;
-  logic l2_prb_credit;
-  logic l2_prs_valid;
+  logic [1:0] l2_prb_valid;
+  logic [79:0] l2_prb_line;
+  logic [1:0] l2_prb_credit;
+  logic [1:0] l2_prs_valid;
   logic l2_sdu_ready;
   logic l2_agent_ready;
 
@@ -185,6 +185,9 @@ module sdu_tb;
   bit apb_reset_done;
   int fresh_count [4];
   int status_convention;
+  int probe_lanes;
+  int probe_credits;
+  real reset_low_ns;
 
   // background traffic settings
   bit traffic_on;
@@ -202,6 +205,7 @@ module sdu_tb;
   // actions taken in the cycle of the first beat of a watched line
   bit trigger_armed;
   int trigger_probe_delay;
+  int trigger_probe_lane;
   int trigger_hold;
   int trigger_store_count;
 
@@ -215,7 +219,7 @@ module sdu_tb;
 
   initial begin
     models_ready = 0;
-    period_ns = 1.25;
+    period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", period_ns));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -233,6 +237,17 @@ module sdu_tb;
     core = new(reference, random);
     l2 = new(directory, reference, random);
     l2.trace = $test$plusargs("trace");
+    if ($test$plusargs("probe_port=single")) begin
+      l2.single_probe_port();
+    end
+    probe_lanes = l2.probe_lanes;
+    probe_credits = l2.probe_credits;
+    void'($value$plusargs("probe_lanes=%d", probe_lanes));
+    void'($value$plusargs("probe_credits=%d", probe_credits));
+    l2.limit_probes(probe_lanes, probe_credits);
+    probe_lanes = l2.probe_lanes;
+    reset_low_ns = 0.0;
+    void'($value$plusargs("reset_low_ns=%f", reset_low_ns));
     directory.trace = l2.trace;
     for (int k = 0; k < 4; k++) begin
       banks[k] = new(k, reference, random);
@@ -246,8 +261,10 @@ module sdu_tb;
     status_convention = -1;
     traffic_on = 0;
     poll_on = 0;
+    feed_on = 0;
     trigger_armed = 0;
     trigger_probe_delay = -1;
+    trigger_probe_lane = 0;
     trigger_hold = 0;
     trigger_store_count = 0;
     traffic_fence = 40;
@@ -274,7 +291,7 @@ module sdu_tb;
     l2_ack_valid = '0;
     l2_ack_id = '0;
     l2_ack_way = '0;
-    l2_prb_valid = 0;
+    l2_prb_valid = '0;
     l2_prb_line = '0;
     l2_agent_ready = 0;
     for (int k = 0; k < 4; k++) begin
@@ -372,7 +389,7 @@ module sdu_tb;
         cmt_core_ready = 0;
         l2_req_credit = '0;
         l2_ack_valid = '0;
-        l2_prb_valid = 0;
+        l2_prb_valid = '0;
         l2_agent_ready = 0;
       end
       for (int k = 0; k < 4; k++) begin
@@ -388,7 +405,7 @@ module sdu_tb;
     cmt_core_ready = 0;
     l2_req_credit = '0;
     l2_ack_valid = '0;
-    l2_prb_valid = 0;
+    l2_prb_valid = '0;
     l2_agent_ready = 0;
   end
 
@@ -396,7 +413,7 @@ module sdu_tb;
   function automatic void on_trigger();
     trigger_armed = 0;
     if (trigger_probe_delay >= 0) begin
-      l2.schedule_probe(reference.watch_line, cycle + trigger_probe_delay, 1);
+      l2.schedule_probe(reference.watch_line, cycle + trigger_probe_delay, 1, trigger_probe_lane);
     end
     if (trigger_hold > 0) begin
       l2.release_line(reference.watch_line, cycle + trigger_hold);
@@ -423,7 +440,7 @@ module sdu_tb;
       end
     end
     if (!rst_n && reset_cycles >= RESET_GRACE) begin
-      if (cmt_sdu_ready || l2_sdu_ready || cmt_credit != 0 || l2_req_valid != 0 || l2_prs_valid || l2_prb_credit) begin
+      if (cmt_sdu_ready || l2_sdu_ready || cmt_credit != 0 || l2_req_valid != 0 || l2_prs_valid != 0 || l2_prb_credit != 0) begin
         sdu_tb_log::error($sformatf("activity during core reset: cmt_sdu_ready %b l2_sdu_ready %b cmt_credit %b l2_req_valid %b l2_prs_valid %b l2_prb_credit %b",
                                     cmt_sdu_ready, l2_sdu_ready, cmt_credit, l2_req_valid, l2_prs_valid, l2_prb_credit));
       end
@@ -467,12 +484,26 @@ module sdu_tb;
     apb_reset_done = 1;
   endtask
 
+  // rst_n stays low for eight clk cycles and four pclk cycles at least
+  function automatic real core_reset_ns();
+    return 8.0 * period_ns > 40.0 ? 8.0 * period_ns : 40.0;
+  endfunction
+
+  // rst_n rises at the first release point, 0.7 of a period after a rising edge, that leaves it low for low_ns
+  task automatic release_core_reset(input realtime fell, input real low_ns);
+    do begin
+      @(posedge clk);
+    end while ($realtime + period_ns * 0.7 - fell < low_ns);
+    #(period_ns * 0.7);
+    rst_n = 1;
+  endtask
+
   task automatic power_on();
     rst_n = 0;
     presetn = 0;
     wait_cycles(24);
     apb_reset_release();
-    core_reset_release();
+    release_core_reset(0, core_reset_ns());
     first_reset_done = 1;
     wait_ready(0);
     check_status("after reset");
@@ -482,12 +513,12 @@ module sdu_tb;
   task automatic wait_ready(bit agent_late);
     longint start;
     start = cycle;
-    while (!(cmt_sdu_ready && l2_sdu_ready && core.credits == 16 && l2.probe_credit == 1
+    while (!(cmt_sdu_ready && l2_sdu_ready && core.credits == 16 && l2.probe_credits_home()
              && l2.initial_left[0] == 0 && l2.initial_left[1] == 0 && l2.agent_ready)) begin
       @(posedge clk);
       if (cycle - start > 3000) begin
-        sdu_tb_log::error($sformatf("the unit did not come out of reset: cmt_sdu_ready %b l2_sdu_ready %b, %0d of 16 commit credits, %0d probe credits",
-                                    cmt_sdu_ready, l2_sdu_ready, core.credits, l2.probe_credit));
+        sdu_tb_log::error($sformatf("the unit did not come out of reset: cmt_sdu_ready %b l2_sdu_ready %b, %0d of 16 commit credits, probe credits %0d and %0d",
+                                    cmt_sdu_ready, l2_sdu_ready, core.credits, l2.probe_credit[0], l2.probe_credit[1]));
         finish_fail();
       end
     end
@@ -512,12 +543,12 @@ module sdu_tb;
     longint start;
     start = cycle;
     while (!(core.queue.size() == 0 && reference.pending_total == 0 && l2.idle() && core.credits == 16
-             && l2.probe_credit == 1 && l2.other_until.num() == 0)) begin
+             && l2.probe_credits_home() && l2.other_until.num() == 0)) begin
       @(posedge clk);
       if (cycle - start > limit) begin
-        sdu_tb_log::error($sformatf("the unit did not drain in %0d cycles: %0d slots queued, %0d stores unwritten, %0d requests waiting, probe %s, %0d of 16 commit credits, %0d probe credits",
+        sdu_tb_log::error($sformatf("the unit did not drain in %0d cycles: %0d slots queued, %0d stores unwritten, %0d requests waiting, %0d probes unanswered, %0d of 16 commit credits, probe credits %0d and %0d",
                                     limit, core.queue.size(), reference.pending_total, l2.requests.size(),
-                                    l2.probe_busy ? "outstanding" : "idle", core.credits, l2.probe_credit));
+                                    l2.probes_outstanding(), core.credits, l2.probe_credit[0], l2.probe_credit[1]));
         finish_fail();
       end
     end
@@ -710,9 +741,9 @@ module sdu_tb;
     reference.final_check();
     expect_error_bits(32'h0, "end of run");
     check_status("end of run");
-    sdu_tb_log::note($sformatf("%0d stores written, %0d requests, %0d acks, %0d probes, %0d bank beats",
-                               reference.written_total, l2.requests_total, l2.acks_total, l2.probes_total,
-                               banks[0].beats + banks[1].beats + banks[2].beats + banks[3].beats));
+    sdu_tb_log::note($sformatf("%0d stores written, %0d requests, %0d acks, %0d probes (%0d on lane 1, %0d timed as held by nothing), %0d bank beats",
+                               reference.written_total, l2.requests_total, l2.acks_total, l2.probes_total, l2.lane_probes[1],
+                               l2.prompt_responses, banks[0].beats + banks[1].beats + banks[2].beats + banks[3].beats));
     if (sdu_tb_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -997,8 +1028,8 @@ module sdu_tb;
   endtask
 
   // the line is owned while its bank holds ready low, so a probe of it waits for its write and a store to it
-  // takes a new buffer and a new request
-  task automatic probe_held_line(input bit [39:0] line, input int entry);
+  // takes a new buffer and a new request; lanes is a mask of the probe lanes that probe it in one cycle
+  task automatic probe_held_line(input bit [39:0] line, input int entry, input bit [1:0] lanes);
     longint start;
     int slice;
     slice = int'(line[1:0]);
@@ -1009,10 +1040,17 @@ module sdu_tb;
       tick(start, 200, "ownership of the line");
     end
     wait_cycles(10);
-    l2.schedule_probe(line, cycle + 1, 1);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane]) begin
+        l2.schedule_probe(line, cycle + 1, 1, lane);
+      end
+    end
     wait_cycles(20);
-    if (!l2.probe_busy || l2.probe_current.line != line) begin
-      sdu_tb_log::error($sformatf("entry %0d: the probe of an owned, released line was answered before its write", entry));
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane] && !l2.probe_outstanding_on(lane, line)) begin
+        sdu_tb_log::error($sformatf("entry %0d: the probe of an owned, released line on lane %0d was answered before its write",
+                                    entry, lane));
+      end
     end
     store(line, 1, 8'hff, 0);
     start = cycle;
@@ -1021,21 +1059,31 @@ module sdu_tb;
     end
     banks[slice].hold_low = 0;
     start = cycle;
-    while (core.queue.size() != 0 || reference.pending_count(line) != 0 || l2.find_request(line) >= 0 || l2.probe_busy) begin
+    while (core.queue.size() != 0 || reference.pending_count(line) != 0 || l2.find_request(line) >= 0
+           || l2.probes_outstanding() != 0) begin
       tick(start, 2000, "the writes of the probed line");
     end
     wait_cycles(10);
   endtask
 
-  // a probe held on a line in each pending-line entry. A line that lands on an entry already probed stays
-  // there and waits for its ack, so later lines reach the other entries. Two entries stay free for the new request.
-  task automatic case_entry_probes();
+  // probe lanes of each pass over the entries: lane 0, lane 1, both
+  function automatic bit [1:0] entry_probe_lanes(int pass);
+    if (probe_lanes < 2) begin
+      return 2'b01;
+    end
+    return pass == 0 ? 2'b01 : pass == 1 ? 2'b10 : 2'b11;
+  endfunction
+
+  // a probe held on a line in each pending-line entry, on lane 0, on lane 1 and on both lanes. A line that lands
+  // on an entry already probed stays there and waits for its ack, so later lines reach the other entries. Two
+  // entries stay free for the new request.
+  task automatic case_entry_probes(int pass);
     bit [39:0] waiting [$];
     bit [39:0] line;
     bit probed [PENDING_ENTRIES];
     int entry;
     int covered;
-    step("a probe held on an owned line in every pending-line entry");
+    step($sformatf("a probe held on an owned line in every pending-line entry, probe lanes %b", entry_probe_lanes(pass)));
     foreach (probed[i]) begin
       probed[i] = 0;
     end
@@ -1044,7 +1092,7 @@ module sdu_tb;
       line = fresh_line(i % 4);
       request_alone(line, $sformatf("the request of slice %0d alone with %0d lines waiting", i % 4, waiting.size()), entry);
       if (!probed[entry]) begin
-        probe_held_line(line, entry);
+        probe_held_line(line, entry, entry_probe_lanes(pass));
         probed[entry] = 1;
         covered++;
       end else if (waiting.size() < PENDING_ENTRIES - 2) begin
@@ -1054,6 +1102,9 @@ module sdu_tb;
       end
     end
     sdu_tb_log::note($sformatf("probes held on %0d of %0d pending-line entries", covered, PENDING_ENTRIES));
+    if (covered != PENDING_ENTRIES) begin
+      sdu_tb_log::error($sformatf("held probes reached %0d of %0d pending-line entries", covered, PENDING_ENTRIES));
+    end
     foreach (waiting[i]) begin
       l2.release_line(waiting[i]);
     end
@@ -1098,19 +1149,27 @@ module sdu_tb;
 
   // the sustained workload and the new-line run
 
-  task automatic stream(input int stores, input int per_line, input string figure);
+  // store i of a stream: slot i to slice i mod 4, each line per_line consecutive stores of its slice, the sets
+  // of a slice in turn, and one tag a round of sets from tag_base, the first tags of them again if tags is not 0
+  function automatic void stream_store(input int i, input int per_line, input int tag_base, input int tags);
     int slice;
     int index;
     int line_index;
+    int tag;
     bit [39:0] line;
+    slice = i % 4;
+    index = i / 4;
+    line_index = index / per_line;
+    tag = tags > 0 ? (line_index / 64) % tags : line_index / 64;
+    line = line_address(slice, line_index % 64, tag_base + tag);
+    store(line, per_line == 1 ? line_index % 8 : index % per_line, 8'hff, i % 64 == 0 && i != 0);
+  endfunction
+
+  task automatic stream(input int stores, input int per_line, input string figure);
     longint start;
     quiet_models();
     for (int i = 0; i < stores; i++) begin
-      slice = i % 4;
-      index = i / 4;
-      line_index = index / per_line;
-      line = line_address(slice, line_index % 64, 32'h0000_1000 + (line_index / 64) % 4);
-      store(line, per_line == 8 ? index % 8 : line_index % 8, 8'hff, i % 64 == 0 && i != 0);
+      stream_store(i, per_line, 32'h0000_1000, 4);
     end
     start = cycle;
     core.window_start = start + 1000;
@@ -1134,6 +1193,140 @@ module sdu_tb;
     watchdog = 40000;
     power_on();
     stream(11200, 1, "new_line_stores_per_kcycle");
+    finish_run();
+  endtask
+
+  // throughput with every l1d set full
+
+  bit feed_on;
+  int feed_next;
+  int feed_per_line;
+  int feed_tag_base;
+
+  // the core's queue never runs dry, so two slots leave whenever the unit has credits
+  task automatic feed_loop();
+    while (feed_on) begin
+      @(posedge clk);
+      while (feed_on && core.queue.size() < 16) begin
+        stream_store(feed_next, feed_per_line, feed_tag_base, 0);
+        feed_next++;
+      end
+    end
+  endtask
+
+  task automatic start_feed(input int per_line, input int tag_base);
+    feed_on = 1;
+    feed_next = 0;
+    feed_per_line = per_line;
+    feed_tag_base = tag_base;
+    fork
+      feed_loop();
+    join_none
+  endtask
+
+  function automatic int l1d_lines();
+    bit [39:0] line;
+    int count;
+    count = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          count += int'(directory.lookup(bank, set, way, line));
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // every line new to the l1d, so each takes its way from a line that a replacement probe gives up
+  task automatic full_l1d_window(input int per_line, input int ramp, input int length, input string figure,
+                                 inout int tag_base);
+    longint probes;
+    longint responses;
+    longint replacements;
+    longint replaced;
+    longint new_ways;
+    longint replaced_ways;
+    longint lane_probes [2];
+    longint rate;
+    step($sformatf("every l1d set full, %0d stores per line", per_line));
+    start_feed(per_line, tag_base);
+    core.window_start = cycle + ramp;
+    core.window_end = core.window_start + length;
+    core.window_stores = 0;
+    while (cycle < core.window_start) begin
+      @(posedge clk);
+    end
+    probes = l2.probes_total;
+    responses = l2.responses_total;
+    replacements = l2.replacement_probes;
+    replaced = l2.replacement_responses;
+    new_ways = l2.new_way_acks;
+    replaced_ways = l2.replaced_way_acks;
+    lane_probes = l2.lane_probes;
+    while (cycle < core.window_end) begin
+      @(posedge clk);
+    end
+    probes = l2.probes_total - probes;
+    responses = l2.responses_total - responses;
+    replacements = l2.replacement_probes - replacements;
+    replaced = l2.replacement_responses - replaced;
+    new_ways = l2.new_way_acks - new_ways;
+    replaced_ways = l2.replaced_way_acks - replaced_ways;
+    lane_probes[0] = l2.lane_probes[0] - lane_probes[0];
+    lane_probes[1] = l2.lane_probes[1] - lane_probes[1];
+    feed_on = 0;
+    rate = core.window_stores * 1000 / length;
+    $display("FIGURE %s %0d", figure, rate);
+    sdu_tb_log::note($sformatf("full l1d, stores per line %0d: %0d stores in %0d cycles", per_line, core.window_stores, length));
+    sdu_tb_log::note($sformatf("full l1d, stores per line %0d: %0d probes sent (%0d on lane 0, %0d on lane 1), %0d answered, %0d of them replacement probes sent and %0d answered",
+                               per_line, probes, lane_probes[0], lane_probes[1], responses, replacements, replaced));
+    sdu_tb_log::note($sformatf("full l1d, stores per line %0d: %0d new lines acknowledged, %0d of them in a way that a replacement probe freed",
+                               per_line, new_ways, replaced_ways));
+    if (replacements == 0) begin
+      sdu_tb_log::error($sformatf("full l1d, stores per line %0d: no replacement probe in the window", per_line));
+    end
+    if (new_ways != replaced_ways) begin
+      sdu_tb_log::error($sformatf("full l1d, stores per line %0d: %0d of %0d new lines took a way that no replacement probe freed",
+                                  per_line, new_ways - replaced_ways, new_ways));
+    end
+    wait_idle();
+    if (l2.probes_total != l2.responses_total) begin
+      sdu_tb_log::error($sformatf("full l1d: %0d probes sent, %0d answered", l2.probes_total, l2.responses_total));
+    end
+    if (l1d_lines() != 1024) begin
+      sdu_tb_log::error($sformatf("full l1d: %0d lines in the l1d after the window, expected 1024", l1d_lines()));
+    end
+    tag_base += (feed_next / 4 / per_line) / 64 + 1;
+  endtask
+
+  task automatic test_full_l1d();
+    int tag_base;
+    longint start;
+    watchdog = 60000;
+    power_on();
+    quiet_models();
+    l2.evict_early = 1;
+    l2.victim_oldest = 1;
+
+    // four new lines in every set of every bank
+    step("every l1d set filled");
+    for (int i = 0; i < 1024; i++) begin
+      stream_store(i, 1, 32'h0000_2000, 0);
+    end
+    start = cycle;
+    while (core.queue.size() != 0) begin
+      tick(start, 4000, "the stores that fill the l1d");
+    end
+    wait_idle();
+    if (l1d_lines() != 1024 || l2.probes_total != 0) begin
+      sdu_tb_log::error($sformatf("full l1d: the fill left %0d lines in the l1d and made %0d probes, expected 1024 and none",
+                                  l1d_lines(), l2.probes_total));
+    end
+    tag_base = 32'h0000_2004;
+    full_l1d_window(8, 1000, 8000, "full_l1d_commit_stores_per_kcycle", tag_base);
+    full_l1d_window(2, 1000, 8000, "full_l1d_two_per_line_stores_per_kcycle", tag_base);
+    full_l1d_window(1, 1000, 4000, "full_l1d_new_line_stores_per_kcycle", tag_base);
     finish_run();
   endtask
 
@@ -1322,7 +1515,9 @@ module sdu_tb;
     end
     l2.hold_all = 0;
     wait_idle();
-    case_entry_probes();
+    for (int pass = 0; pass < (probe_lanes < 2 ? 1 : 3); pass++) begin
+      case_entry_probes(pass);
+    end
     case_one_free_bank();
 
     // a full store queue
@@ -1471,6 +1666,70 @@ module sdu_tb;
 
   // protocol errors and register rules
 
+  task automatic case_probe_overflow(int lane);
+    longint start;
+    bit [39:0] line;
+    bit [39:0] other;
+    bit [39:0] waiting [$];
+    step($sformatf("probe beyond the credits of lane %0d while its first probe is held", lane));
+    quiet_models();
+    line = fresh_line(1);
+    store(line, 0, 8'hff, 0);
+    start = cycle;
+    while (!directory.core_owns(line)) begin
+      tick(start, 2000, "ownership of the line");
+    end
+    wait_idle();
+    banks[1].hold_low = 1;
+    for (int i = 0; i < 3; i++) begin
+      other = fresh_line(1);
+      store(other, 0, 8'hff, 0);
+      store(other, 7, 8'hff, 0);
+    end
+    wait_cycles(150);
+    store(line, 1, 8'hff, 0);
+    wait_cycles(40);
+    l2.schedule_probe(line, cycle + 1, 1, lane);
+    for (int i = 1; i < l2.probe_credits; i++) begin
+      waiting.push_back(fresh_line(i % 4));
+      l2.schedule_probe(waiting[i - 1], cycle + 1 + i, 1, lane);
+    end
+    wait_cycles(20);
+    if (banks[1].beats_while_low == 2 && !l2.probe_outstanding_on(lane, line)) begin
+      sdu_tb_log::error($sformatf("the probe on lane %0d of a line with an owned, released, unwritten buffer was answered before its write", lane));
+    end
+    if (l2.probe_outstanding_on(lane, line)) begin
+      if (l2.probe_sent[lane].size() != l2.probe_credits) begin
+        sdu_tb_log::error($sformatf("%0d probes wait on lane %0d behind the held one, expected %0d",
+                                    l2.probe_sent[lane].size() - 1, lane, l2.probe_credits - 1));
+      end
+
+      // the other lane goes on
+      if (probe_lanes > 1) begin
+        other = fresh_line(3);
+        l2.schedule_probe(other, cycle + 1, 1, 1 - lane);
+        wait_cycles(10);
+        if (l2.probe_outstanding_on(1 - lane, other)) begin
+          sdu_tb_log::error($sformatf("a probe on lane %0d waited behind the held probe of lane %0d", 1 - lane, lane));
+        end
+      end
+      if (l2.probe_credit[lane] == 0) begin
+        l2.inject_probe(fresh_line(2), cycle + 1, lane);
+      end else begin
+        sdu_tb_log::error($sformatf("lane %0d holds %0d probe credits with every probe of the case unanswered", lane, l2.probe_credit[lane]));
+      end
+      wait_cycles(30);
+      banks[1].hold_low = 0;
+      wait_idle();
+      expect_error_bits(ERROR_PROBE_OVERFLOW, $sformatf("probe beyond the credits of lane %0d", lane));
+      write_register(REG_ERROR, ERROR_PROBE_OVERFLOW);
+    end else begin
+      step("the bank took the line with ready low, so no probe was held");
+      banks[1].hold_low = 0;
+      wait_idle();
+    end
+  endtask
+
   task automatic test_errors();
     longint start;
     bit [39:0] line;
@@ -1489,7 +1748,7 @@ module sdu_tb;
     presetn = 0;
     wait_cycles(24);
     apb_reset_release();
-    core_reset_release();
+    release_core_reset(0, core_reset_ns());
     first_reset_done = 1;
     start = cycle;
     while (!l2.sdu_ready_seen) begin
@@ -1538,44 +1797,10 @@ module sdu_tb;
     expect_register(REG_LIMIT_PENDING, 32'd20, "address bits 1:0 ignored on a write");
     set_limit(REG_LIMIT_PENDING, LIMIT_PENDING_MAX);
 
-    // a probe while the one probe is held: with ready low the bank takes two beats at most, and three lines of two beats wait
-    step("probe while a probe is held");
-    quiet_models();
-    line = fresh_line(1);
-    held = fresh_line(2);
-    store(line, 0, 8'hff, 0);
-    start = cycle;
-    while (!directory.core_owns(line)) begin
-      tick(start, 2000, "ownership of the line");
-    end
-    wait_idle();
-    banks[1].hold_low = 1;
-    for (int i = 0; i < 3; i++) begin
-      other = fresh_line(1);
-      store(other, 0, 8'hff, 0);
-      store(other, 7, 8'hff, 0);
-    end
-    wait_cycles(150);
-    store(line, 1, 8'hff, 0);
-    wait_cycles(40);
-    l2.schedule_probe(line, cycle + 1, 1);
-    wait_cycles(20);
-    if (banks[1].beats_while_low == 2) begin
-      if (!l2.probe_busy) begin
-        sdu_tb_log::error("the probe of a line with an owned, released, unwritten buffer was answered before its write");
-      end
-    end
-    if (l2.probe_busy) begin
-      l2.inject_probe(held, cycle + 1);
-      wait_cycles(30);
-      banks[1].hold_low = 0;
-      wait_idle();
-      expect_error_bits(ERROR_PROBE_OVERFLOW, "second probe while one is held");
-      write_register(REG_ERROR, ERROR_PROBE_OVERFLOW);
-    end else begin
-      step("the bank took the line with ready low, so no probe was held");
-      banks[1].hold_low = 0;
-      wait_idle();
+    // a probe beyond a lane's credits: with ready low the bank takes two beats at most, and three lines of two
+    // beats wait, so the lane's first probe is held and three more wait behind it in the unit
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      case_probe_overflow(lane);
     end
 
     // commit slot without a credit, behind a fence held by the epoch limit
@@ -1708,6 +1933,39 @@ module sdu_tb;
     finish_run();
   endtask
 
+  // A read of ERROR, with a bit set, whose setup phase starts up to 10 ns before rst_n falls. The clk side cannot
+  // have answered it yet, so it ends with apb_pslverr once the pclk side sees the reset.
+  task automatic case_access_over_reset(int phases);
+    bit [31:0] value;
+    bit error;
+    int waits;
+    bit abandoned;
+    real offset;
+    realtime fell;
+    for (int phase = 0; phase < phases; phase++) begin
+      offset = 10.0 * phase / phases;
+      step($sformatf("DR7: core reset %0.2f ns into an access to ERROR", offset));
+      l2.inject_ack(0, 9'h1ff, 2'd0, cycle + 1);
+      wait_cycles(20);
+      fork
+        u_apb.access(0, REG_ERROR, '0, value, error, waits, abandoned);
+        begin
+          @(posedge apb_psel);
+          #(offset);
+          rst_n = 0;
+          fell = $realtime;
+          release_core_reset(fell, reset_low_ns > 0.0 ? reset_low_ns : core_reset_ns());
+        end
+      join
+      if (!error || abandoned) begin
+        sdu_tb_log::error($sformatf("read of ERROR under way when rst_n fell %0.2f ns after its setup phase: ended with pslverr %b and 0x%08h, %0d wait states",
+                                    offset, error, value, waits));
+      end
+      wait_ready(0);
+      expect_error_bits(32'h0, "after the core reset");
+    end
+  endtask
+
   // each reset alone in mid-traffic, and an access on every port as each ends
 
   task automatic test_resets();
@@ -1715,7 +1973,6 @@ module sdu_tb;
     bit error;
     int waits;
     bit abandoned;
-    bit [39:0] probe_line;
     bit [31:0] stall_before;
     watchdog = 80000;
     power_on();
@@ -1755,9 +2012,9 @@ module sdu_tb;
 
     // first cycle after: apb access, and the first slot, ack and probe as soon as each is allowed
     step("DR6, DR7: first accesses after the core reset, limits written during it");
-    probe_line = fresh_line(2);
-    l2.probe_on_credit = 1;
-    l2.probe_on_credit_line = probe_line;
+    l2.probe_on_credit = probe_lanes > 1 ? 2'b11 : 2'b01;
+    l2.probe_on_credit_line[0] = fresh_line(2);
+    l2.probe_on_credit_line[1] = fresh_line(3);
     core_reset_release();
     fork
       begin
@@ -1775,13 +2032,14 @@ module sdu_tb;
     if (l2.first_request_cycle < 0 || l2.last_ack_cycle[l2.first_request_line] != l2.first_request_cycle) begin
       sdu_tb_log::error("the first request after the core reset was not acknowledged in the cycle after it");
     end
-    if (l2.probe_on_credit) begin
-      sdu_tb_log::error("the probe credit never came after the core reset");
+    if (l2.probe_on_credit != 0) begin
+      sdu_tb_log::error($sformatf("the probe credits of lanes %b never came after the core reset", l2.probe_on_credit));
     end
     expect_error_bits(32'h0, "after the core reset");
     expect_register(REG_STALL_PENDING, 32'h0, "after the core reset");
     expect_pending_limit(5, 12, "pending limit written during the core reset");
     restore_limits();
+    case_access_over_reset(80);
 
     // apb reset in mid-traffic, abandoning an access to a clk-domain register
     step("APB reset in mid-traffic");
@@ -1860,10 +2118,11 @@ module sdu_tb;
   endtask
 
   // a probe held by a released, owned line while stores to it keep coming
-  task automatic case_probe_under_stream();
+  task automatic case_probe_under_stream(bit [1:0] lanes);
     longint start;
+    longint responses;
     bit [39:0] line;
-    step("DR2: held probe under a stream of stores");
+    step($sformatf("DR2: held probe under a stream of stores, probe lanes %b", lanes));
     line = fresh_line(1);
     store(line, 0, 8'hff, 0);
     start = cycle;
@@ -1876,9 +2135,14 @@ module sdu_tb;
       store(line, i % 8, random_mask(), 0);
     end
     wait_cycles(60);
-    l2.schedule_probe(line, cycle + 1, 1);
+    responses = l2.responses_total;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane]) begin
+        l2.schedule_probe(line, cycle + 1, 1, lane);
+      end
+    end
     wait_cycles(400);
-    if (l2.responses_total == 0 || l2.probe_busy) begin
+    if (l2.responses_total != responses + $countones(lanes) || l2.probes_outstanding() != 0) begin
       sdu_tb_log::error($sformatf("a held probe of %s was not answered within 400 cycles of stores to its line",
                                   sdu_tb_reference::line_text(line)));
     end
@@ -1904,12 +2168,12 @@ module sdu_tb;
   endtask
 
   // a store that joins its buffer around the revoke cycle; the older store must win nothing
-  task automatic case_store_at_revoke(int offset);
+  task automatic case_store_at_revoke(int offset, bit [1:0] lanes);
     longint start;
     bit [39:0] held;
     bit [39:0] line;
     longint at;
-    step($sformatf("DR3, model E: store at the revoke cycle, offset %0d", offset));
+    step($sformatf("DR3, model E: store at the revoke cycle, offset %0d, probe lanes %b", offset, lanes));
     held = fresh_line(0);
     line = fresh_line(3);
     l2.hold(held);
@@ -1921,7 +2185,11 @@ module sdu_tb;
     end
     wait_cycles(20);
     at = cycle + 20;
-    l2.schedule_probe(line, at, 1);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane]) begin
+        l2.schedule_probe(line, at, 1, lane);
+      end
+    end
     l2.other_hold_min = 40;
     l2.other_hold_max = 40;
     store(line, 2, 8'hff, 0, at + offset);
@@ -1932,16 +2200,22 @@ module sdu_tb;
     l2.other_hold_max = 30;
   endtask
 
-  // both ack lanes and a probe on one slice in one cycle
-  task automatic case_two_acks_and_probe(int variant);
+  // both ack lanes and probes on one slice in one cycle. Mode 0 and 1 probe the target on lane 0 or 1, mode 2
+  // probes it on lane 0 and another acknowledged line on lane 1, and mode 3 probes the target on both lanes.
+  task automatic case_two_acks_and_probe(int variant, int mode);
     longint start;
     bit [39:0] held;
     bit [39:0] first;
     bit [39:0] second;
     bit [39:0] third;
+    bit [39:0] target;
+    bit [39:0] acked [2];
+    bit [1:0] probed;
     longint at;
-    longint requests;
-    step($sformatf("DR4, model F: two acks and a probe in one slice in one cycle, variant %0d", variant));
+    longint requests [2];
+    longint responses [2];
+    longint third_requests;
+    step($sformatf("DR4, model F: two acks and probes in one slice in one cycle, variant %0d, mode %0d", variant, mode));
     held = fresh_line(0);
     first = fresh_line(1);
     second = fresh_line(1);
@@ -1969,19 +2243,55 @@ module sdu_tb;
     at = cycle + 10;
     l2.release_line(first, at);
     l2.release_line(second, at);
-    l2.schedule_probe(variant == 2 ? third : first, at, 1);
-    requests = l2.line_requests[first];
+    target = variant == 2 ? third : first;
+    acked = '{first, second};
+    probed = '0;
+    case (mode)
+      0, 1: begin
+        l2.schedule_probe(target, at, 1, mode);
+      end
+      2: begin
+        l2.schedule_probe(target, at, 1, 0);
+        l2.schedule_probe(variant == 2 ? first : second, at, 1, 1);
+        probed[variant == 2 ? 0 : 1] = 1;
+      end
+      default: begin
+        l2.schedule_probe(target, at, 1, 0);
+        l2.schedule_probe(target, at, 1, 1);
+      end
+    endcase
+    if (variant != 2) begin
+      probed[0] = 1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      requests[i] = l2.line_requests[acked[i]];
+      responses[i] = l2.line_responses.exists(acked[i]) ? l2.line_responses[acked[i]] : 0;
+    end
+    third_requests = l2.line_requests.exists(third) ? l2.line_requests[third] : 0;
     wait_cycles(60);
-    if (variant == 0 && l2.line_requests[first] != requests + 1) begin
-      sdu_tb_log::error("ack and probe of one unreleased entry in one cycle: the request was not sent again");
+    if (variant == 2 && l2.line_requests[third] != third_requests + 1) begin
+      sdu_tb_log::error($sformatf("probe of an owned line of an unreleased epoch, mode %0d: the line was requested %0d times more, expected once",
+                                  mode, l2.line_requests[third] - third_requests));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (variant != 1 && probed[i] && l2.line_requests[acked[i]] != requests[i] + 1) begin
+        sdu_tb_log::error($sformatf("ack and probe of one unreleased entry in one cycle: %s was requested %0d times more, expected once",
+                                    sdu_tb_reference::line_text(acked[i]), l2.line_requests[acked[i]] - requests[i]));
+      end
     end
     l2.release_line(held, cycle + 1);
     wait_idle();
-    if (variant == 1) begin
-      if (!l2.response_pending.exists(first)) begin
-        sdu_tb_log::error("ack and probe of one released entry in one cycle: the probe was never answered");
-      end else if (l2.response_pending[first] != 0) begin
-        sdu_tb_log::error("ack and probe of one released entry in one cycle: the probe was answered before the line was written");
+    for (int i = 0; i < 2; i++) begin
+      if (!probed[i]) begin
+        continue;
+      end
+      if (!l2.line_responses.exists(acked[i]) || l2.line_responses[acked[i]] != responses[i] + (mode == 3 ? 2 : 1)) begin
+        sdu_tb_log::error($sformatf("ack and probe of one entry in one cycle: %0d probes of %s answered, expected %0d",
+                                    l2.line_responses.exists(acked[i]) ? l2.line_responses[acked[i]] - responses[i] : 0,
+                                    sdu_tb_reference::line_text(acked[i]), mode == 3 ? 2 : 1));
+      end else if (variant == 1 && l2.response_pending[acked[i]] != 0) begin
+        sdu_tb_log::error($sformatf("ack and probe of one released entry in one cycle: the probe of %s was answered before the line was written",
+                                    sdu_tb_reference::line_text(acked[i])));
       end
     end
   endtask
@@ -2275,15 +2585,21 @@ module sdu_tb;
     l2.latency_min = 3;
     l2.latency_max = 3;
     case_stream_through_write();
-    case_probe_under_stream();
+    for (int lanes = 1; lanes < (probe_lanes > 1 ? 4 : 2); lanes++) begin
+      case_probe_under_stream(2'(lanes));
+    end
     for (int offset = -12; offset <= 6; offset++) begin
       case_store_at_grant(offset);
     end
-    for (int offset = -12; offset <= 6; offset++) begin
-      case_store_at_revoke(offset);
+    for (int lanes = 1; lanes < (probe_lanes > 1 ? 4 : 2); lanes++) begin
+      for (int offset = -12; offset <= 6; offset++) begin
+        case_store_at_revoke(offset, 2'(lanes));
+      end
     end
-    for (int variant = 0; variant < 3; variant++) begin
-      case_two_acks_and_probe(variant);
+    for (int mode = 0; mode < (probe_lanes > 1 ? 4 : 1); mode++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        case_two_acks_and_probe(variant, mode);
+      end
     end
     case_every_buffer();
     case_pick_order();
@@ -2321,10 +2637,10 @@ module sdu_tb;
   endtask
 
   // a probe just after the last beat of a line, then a fence and stores to the line, acks out of order
-  task automatic case_stale_hold(int delay);
+  task automatic case_stale_hold(int delay, int lane);
     bit [39:0] line;
     longint start;
-    step($sformatf("model B: probe %0d cycles after the last beat, new epoch on the line", delay));
+    step($sformatf("model B: probe on lane %0d %0d cycles after the last beat, new epoch on the line", lane, delay));
     line = fresh_line(2);
     store(line, 0, 8'hff, 0);
     start = cycle;
@@ -2340,6 +2656,7 @@ module sdu_tb;
     reference.watch_armed = 1;
     reference.watch_cycle = -1;
     trigger_probe_delay = delay;
+    trigger_probe_lane = lane;
     trigger_hold = 30;
     trigger_store_count = 2;
     trigger_armed = 1;
@@ -2349,7 +2666,7 @@ module sdu_tb;
       tick(start, 2000, "the write of the line");
     end
     wait_cycles(60);
-    l2.schedule_probe(line, cycle + 1, 1);
+    l2.schedule_probe(line, cycle + 1, 1, lane);
     wait_idle();
     l2.youngest_first = 0;
     l2.other_hold_min = 4;
@@ -2359,12 +2676,12 @@ module sdu_tb;
   endtask
 
   // a revoked line is requested again before the response, and the l2 keeps rule 2
-  task automatic case_resend_before_response();
+  task automatic case_resend_before_response(int lane);
     bit [39:0] held;
     bit [39:0] line;
     longint requests;
     longint start;
-    step("model C: request sent again before the probe response");
+    step($sformatf("model C: request sent again before the probe response, probe on lane %0d", lane));
     held = fresh_line(0);
     line = fresh_line(3);
     l2.hold(held);
@@ -2379,7 +2696,7 @@ module sdu_tb;
     requests = l2.line_requests[line];
     l2.other_hold_min = 40;
     l2.other_hold_max = 40;
-    l2.schedule_probe(line, cycle + 1, 1);
+    l2.schedule_probe(line, cycle + 1, 1, lane);
     wait_cycles(30);
     if (l2.line_requests[line] != requests + 1) begin
       sdu_tb_log::error("a line given up by an unreleased epoch was not requested again");
@@ -2526,10 +2843,12 @@ module sdu_tb;
     for (int empties = 1; empties <= 3; empties++) begin
       case_empty_epochs(empties);
     end
-    for (int delay = 0; delay < 6; delay++) begin
-      case_stale_hold(delay);
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        case_stale_hold(delay, lane);
+      end
+      case_resend_before_response(lane);
     end
-    case_resend_before_response();
     for (int offset = 0; offset <= 12; offset++) begin
       case_join_at_select(offset);
     end
@@ -2693,6 +3012,7 @@ module sdu_tb;
       "hazards": test_hazards();
       "model": test_model();
       "l2_order": test_l2_order();
+      "full_l1d": test_full_l1d();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         finish_fail();

@@ -10,6 +10,9 @@ class sdu_tb_l2;
     bit [39:0] line;
     bit for_other;
     longint not_before;
+    int lane;
+    longint sent;
+    bit prompt;
   } probe_t;
 
   typedef struct {
@@ -18,6 +21,12 @@ class sdu_tb_l2;
     bit [1:0] way;
     longint cycle;
   } injected_ack_t;
+
+  // the unit's first probe credit, in cycles after l2_agent_ready leaves the model or after the first cycle
+  // of rst_n high, whichever is later, and its answer to a probe that nothing holds, after the probe leaves
+  localparam int FIRST_PROBE_CREDIT_DELAY = 3;
+  localparam int FIRST_PROBE_CREDIT_AWAKE = 7;
+  localparam int PROMPT_RESPONSE_DELAY = 3;
 
   sdu_tb_directory directory;
   sdu_tb_reference reference;
@@ -38,11 +47,17 @@ class sdu_tb_l2;
   int other_hold_min;
   int other_hold_max;
   bit [39:0] probe_pool [$];
-  bit probe_on_credit;
+  bit [1:0] probe_on_credit;
+  int port_lanes;
+  int port_credits;
+  int probe_lanes;
+  int probe_credits;
+  bit evict_early;
+  bit victim_oldest;
   bit trace;
   bit youngest_first;
   bit [39:0] youngest_first_line;
-  bit [39:0] probe_on_credit_line;
+  bit [39:0] probe_on_credit_line [2];
 
   // requests waiting for their ack
   request_t requests [$];
@@ -57,27 +72,37 @@ class sdu_tb_l2;
   bit agent_ready;
   longint agent_ready_cycle;
   int awake_cycles;
+  longint awake_cycle;
   bit in_reset;
 
-  // probes
-  int probe_credit;
-  bit probe_busy;
-  probe_t probe_current;
-  longint probe_sent_cycle;
+  // probes, per lane: credits held, probes sent and not answered, credits the unit still owes
+  int probe_credit [2];
+  probe_t probe_sent [2][$];
+  int initial_probe_credits [2];
+  longint first_probe_credit_cycle [2];
+  int credits_owed [2];
   probe_t probe_queue [$];
   longint other_until [bit [39:0]];
-  bit set_evicting [bit [7:0]];
+  int evictions [bit [7:0]];
+  bit way_freed [bit [9:0]];
 
   // protocol faults on purpose
   injected_ack_t injected_acks [$];
   longint injected_probe_cycle [$];
   bit [39:0] injected_probe_line [$];
+  int injected_probe_lane [$];
 
   // records for the directed cases
   longint requests_total;
   longint acks_total;
   longint probes_total;
   longint responses_total;
+  longint prompt_responses;
+  longint lane_probes [2];
+  longint replacement_probes;
+  longint replacement_responses;
+  longint new_way_acks;
+  longint replaced_way_acks;
   longint credit_overflows;
   int lane_requests [2];
   int epoch_requests [8];
@@ -90,6 +115,7 @@ class sdu_tb_l2;
   int last_response_pending;
   longint max_response_wait;
   int response_pending [bit [39:0]];
+  int line_responses [bit [39:0]];
   longint first_request_cycle;
   bit [39:0] first_request_line;
 
@@ -97,8 +123,8 @@ class sdu_tb_l2;
   bit [1:0] drive_ack_valid;
   bit [17:0] drive_ack_id;
   bit [3:0] drive_ack_way;
-  bit drive_prb_valid;
-  bit [39:0] drive_prb_line;
+  bit [1:0] drive_prb_valid;
+  bit [79:0] drive_prb_line;
   bit drive_agent_ready;
 
   function new(sdu_tb_directory directory_handle, sdu_tb_reference reference_handle, sdu_tb_random random_handle);
@@ -118,8 +144,14 @@ class sdu_tb_l2;
     probe_per_mille = 0;
     other_hold_min = 4;
     other_hold_max = 30;
-    probe_on_credit = 0;
-    probe_on_credit_line = '0;
+    probe_on_credit = '0;
+    probe_on_credit_line = '{40'h0, 40'h0};
+    port_lanes = 2;
+    port_credits = 4;
+    probe_lanes = 2;
+    probe_credits = 4;
+    evict_early = 0;
+    victim_oldest = 0;
     trace = 0;
     youngest_first = 0;
     youngest_first_line = '0;
@@ -127,6 +159,12 @@ class sdu_tb_l2;
     acks_total = 0;
     probes_total = 0;
     responses_total = 0;
+    prompt_responses = 0;
+    lane_probes = '{0, 0};
+    replacement_probes = 0;
+    replacement_responses = 0;
+    new_way_acks = 0;
+    replaced_way_acks = 0;
     credit_overflows = 0;
     last_response_line = '0;
     last_response_cycle = -1;
@@ -165,31 +203,90 @@ class sdu_tb_l2;
     agent_ready = 0;
     agent_ready_cycle = 0;
     awake_cycles = 0;
+    awake_cycle = 0;
     in_reset = 1;
-    probe_credit = 0;
-    probe_busy = 0;
-    probe_sent_cycle = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      probe_credit[lane] = 0;
+      probe_sent[lane].delete();
+      initial_probe_credits[lane] = 0;
+      first_probe_credit_cycle[lane] = -1;
+      credits_owed[lane] = 0;
+    end
     probe_queue.delete();
-    set_evicting.delete();
+    evictions.delete();
+    way_freed.delete();
     injected_acks.delete();
     injected_probe_cycle.delete();
     injected_probe_line.delete();
+    injected_probe_lane.delete();
     drive_req_credit = '0;
     drive_ack_valid = '0;
     drive_ack_id = '0;
     drive_ack_way = '0;
-    drive_prb_valid = 0;
+    drive_prb_valid = '0;
     drive_prb_line = '0;
     drive_agent_ready = 0;
   endfunction
 
+  // the model's own use of the probe port, at most what the port holds
+  function void limit_probes(int lanes, int credits);
+    probe_lanes = lanes < port_lanes ? lanes : port_lanes;
+    probe_credits = credits < port_credits ? credits : port_credits;
+  endfunction
+
+  // a port of one lane with one credit
+  function void single_probe_port();
+    port_lanes = 1;
+    port_credits = 1;
+    limit_probes(1, 1);
+  endfunction
+
+  function int probes_outstanding();
+    return probe_sent[0].size() + probe_sent[1].size();
+  endfunction
+
+  // every lane holds all of its credits
+  function bit probe_credits_home();
+    for (int lane = 0; lane < port_lanes; lane++) begin
+      if (probe_credit[lane] != port_credits) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function int probe_credits_held();
+    return probe_credit[0] + probe_credit[1];
+  endfunction
+
+  function bit probe_outstanding_on(int lane, bit [39:0] line);
+    foreach (probe_sent[lane][i]) begin
+      if (probe_sent[lane][i].line == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // sent and not answered, on any lane
+  function bit probe_outstanding(bit [39:0] line);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (probe_sent[lane][i]) begin
+        if (probe_sent[lane][i].line == line) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   function bit idle();
-    return requests.size() == 0 && !probe_busy && probe_queue.size() == 0 && injected_acks.size() == 0
+    return requests.size() == 0 && probes_outstanding() == 0 && probe_queue.size() == 0 && injected_acks.size() == 0
            && injected_probe_cycle.size() == 0;
   endfunction
 
   function bit probe_pending(bit [39:0] line);
-    if (probe_busy && probe_current.line == line) begin
+    if (probe_outstanding(line)) begin
       return 1;
     end
     foreach (probe_queue[i]) begin
@@ -208,11 +305,15 @@ class sdu_tb_l2;
     hold_until[line] = cycle;
   endfunction
 
-  function void schedule_probe(bit [39:0] line, longint cycle, bit for_other = 1);
+  // lane -1 takes whichever lane has a credit
+  function void schedule_probe(bit [39:0] line, longint cycle, bit for_other = 1, int lane = -1);
     probe_t probe;
     probe.line = line;
     probe.for_other = for_other;
     probe.not_before = cycle;
+    probe.lane = lane;
+    probe.sent = -1;
+    probe.prompt = 0;
     probe_queue.push_back(probe);
   endfunction
 
@@ -225,9 +326,10 @@ class sdu_tb_l2;
     injected_acks.push_back(ack);
   endfunction
 
-  function void inject_probe(bit [39:0] line, longint cycle);
+  function void inject_probe(bit [39:0] line, longint cycle, int lane = 0);
     injected_probe_cycle.push_back(cycle);
     injected_probe_line.push_back(line);
+    injected_probe_lane.push_back(lane);
   endfunction
 
   function int find_request(bit [39:0] line);
@@ -240,7 +342,7 @@ class sdu_tb_l2;
   endfunction
 
   function void observe(longint cycle, bit rst_n, bit [1:0] req_valid, bit [17:0] req_id, bit [79:0] req_line,
-                        bit prb_credit, bit prs_valid, bit sdu_ready);
+                        bit [1:0] prb_credit, bit [1:0] prs_valid, bit sdu_ready);
     request_t request;
     int latency;
     if (!rst_n) begin
@@ -252,6 +354,7 @@ class sdu_tb_l2;
     if (in_reset) begin
       in_reset = 0;
       awake_cycles = 0;
+      awake_cycle = cycle;
     end
     awake_cycles++;
 
@@ -318,69 +421,162 @@ class sdu_tb_l2;
       if (!credit_on_ack) begin
         credit_due[lane].push_back(cycle + random.range(credit_delay_min, credit_delay_max) - 1);
       end
+      if (evict_early) begin
+        evict_ahead(request.line);
+      end
     end
 
-    // probe response and probe credit
-    if (prs_valid) begin
-      if (!probe_busy) begin
-        sdu_tb_log::error("probe response with no probe outstanding");
-      end else begin
-        if (!prb_credit) begin
-          sdu_tb_log::error("probe response without the probe credit in its cycle");
-        end
-        respond(cycle);
-      end
-    end
-    if (prb_credit) begin
-      if (probe_busy && !prs_valid) begin
-        sdu_tb_log::error("probe credit returned while the probe is still unanswered");
-      end
-      if (!agent_ready || agent_ready_cycle >= cycle) begin
-        sdu_tb_log::error("probe credit before the unit could have seen l2_agent_ready");
-      end
-      probe_credit++;
-      if (probe_credit > 1) begin
-        sdu_tb_log::error("probe credit beyond the one probe that the unit holds");
-        probe_credit = 1;
-      end
+    // probe responses and probe credits, lane by lane
+    for (int lane = 0; lane < 2; lane++) begin
+      observe_probe_lane(cycle, lane, prb_credit[lane], prs_valid[lane]);
     end
   endfunction
 
-  function void respond(longint cycle);
+  function longint first_probe_credit_due();
+    longint due;
+    due = awake_cycle + FIRST_PROBE_CREDIT_AWAKE;
+    return agent_ready_cycle + FIRST_PROBE_CREDIT_DELAY > due ? agent_ready_cycle + FIRST_PROBE_CREDIT_DELAY : due;
+  endfunction
+
+  function void observe_probe_lane(longint cycle, int lane, bit credit, bit response);
+    if (response) begin
+      if (probe_sent[lane].size() == 0) begin
+        sdu_tb_log::error($sformatf("probe response on lane %0d with no unanswered probe", lane));
+      end else begin
+        respond(lane, cycle);
+        credits_owed[lane]++;
+      end
+    end
+    if (!credit) begin
+      // a response credit may only wait for the initial credits, and then comes one a cycle
+      if (credits_owed[lane] > 0 && initial_probe_credits[lane] == port_credits) begin
+        sdu_tb_log::error($sformatf("probe response on lane %0d without its credit, %0d credits owed", lane, credits_owed[lane]));
+        credits_owed[lane]--;
+      end
+      return;
+    end
+    if (lane >= port_lanes) begin
+      sdu_tb_log::error($sformatf("probe credit on lane %0d of a port with %0d lanes", lane, port_lanes));
+    end else if (!agent_ready || agent_ready_cycle >= cycle) begin
+      sdu_tb_log::error($sformatf("probe credit on lane %0d before the unit could have seen l2_agent_ready", lane));
+    end
+    if (initial_probe_credits[lane] < port_credits) begin
+      if (initial_probe_credits[lane] == 0) begin
+        first_probe_credit_cycle[lane] = cycle;
+        if (cycle != first_probe_credit_due()) begin
+          sdu_tb_log::error($sformatf("first probe credit on lane %0d in cycle %0d, %0d cycles after l2_agent_ready and %0d after the reset, expected cycle %0d",
+                                      lane, cycle, cycle - agent_ready_cycle, cycle - awake_cycle, first_probe_credit_due()));
+        end
+      end else if (cycle != first_probe_credit_cycle[lane] + initial_probe_credits[lane]) begin
+        sdu_tb_log::error($sformatf("initial probe credit %0d of lane %0d came %0d cycles after the first, expected one a cycle",
+                                    initial_probe_credits[lane] + 1, lane, cycle - first_probe_credit_cycle[lane]));
+      end
+      initial_probe_credits[lane]++;
+    end else if (credits_owed[lane] > 0) begin
+      credits_owed[lane]--;
+    end else begin
+      sdu_tb_log::error($sformatf("probe credit on lane %0d beyond the lane's %0d credits", lane, port_credits));
+      return;
+    end
+    probe_credit[lane]++;
+    if (probe_credit[lane] + probe_sent[lane].size() > port_credits) begin
+      sdu_tb_log::error($sformatf("lane %0d: %0d probe credits held and %0d probes unanswered, beyond the lane's %0d credits",
+                                  lane, probe_credit[lane], probe_sent[lane].size(), port_credits));
+      probe_credit[lane] = port_credits - probe_sent[lane].size();
+    end
+  endfunction
+
+  // a response answers the oldest unanswered probe of its lane
+  function void respond(int lane, longint cycle);
+    probe_t probe;
     bit [39:0] line;
-    line = probe_current.line;
+    probe = probe_sent[lane].pop_front();
+    line = probe.line;
     if (trace) begin
-      sdu_tb_log::note($sformatf("l2 response %s, %0d stores unwritten", sdu_tb_reference::line_text(line), reference.pending_count(line)));
+      sdu_tb_log::note($sformatf("l2 response lane %0d %s, %0d stores unwritten", lane, sdu_tb_reference::line_text(line),
+                                 reference.pending_count(line)));
+    end
+    prompt_responses += probe.prompt;
+    if (probe.prompt && cycle - probe.sent != PROMPT_RESPONSE_DELAY) begin
+      sdu_tb_log::error($sformatf("probe of %s on lane %0d, which nothing in the unit holds, answered %0d cycles after it left, expected %0d",
+                                  sdu_tb_reference::line_text(line), lane, cycle - probe.sent, PROMPT_RESPONSE_DELAY));
     end
     last_response_line = line;
     last_response_cycle = cycle;
     last_response_pending = reference.pending_count(line);
-    response_pending[line] = last_response_pending;
-    if (cycle - probe_sent_cycle > max_response_wait) begin
-      max_response_wait = cycle - probe_sent_cycle;
+    if (!response_pending.exists(line)) begin
+      response_pending[line] = last_response_pending;
+      line_responses[line] = 1;
+    end else begin
+      if (last_response_pending > response_pending[line]) begin
+        response_pending[line] = last_response_pending;
+      end
+      line_responses[line]++;
+    end
+    if (cycle - probe.sent > max_response_wait) begin
+      max_response_wait = cycle - probe.sent;
     end
     reference.probe_response(line);
-    if (probe_current.for_other) begin
+    if (probe.for_other) begin
       directory.take_for_other(line);
       other_until[line] = cycle + random.range(other_hold_min, other_hold_max);
     end else begin
+      if (directory.core_owns(line)) begin
+        way_freed[{line[7:0], directory.way_of[line]}] = 1;
+      end
       directory.give_up(line);
-      set_evicting.delete(line[7:0]);
+      if (evictions.exists(line[7:0])) begin
+        evictions[line[7:0]]--;
+        if (evictions[line[7:0]] == 0) begin
+          evictions.delete(line[7:0]);
+        end
+      end
+      replacement_responses++;
     end
-    probe_busy = 0;
     responses_total++;
   endfunction
 
   // a full set gives up a way only through a probe
   function void evict_for(bit [39:0] line);
+    if (evictions.exists(line[7:0])) begin
+      return;
+    end
+    void'(start_eviction(line));
+  endfunction
+
+  // a request that will need a way probes for it at once, so its ack need not wait
+  function void evict_ahead(bit [39:0] line);
+    bit line_seen [bit [39:0]];
+    bit [39:0] held;
+    int needed;
+    int supply;
+    needed = 0;
+    foreach (requests[i]) begin
+      if (requests[i].line[7:0] == line[7:0] && !line_seen.exists(requests[i].line)
+          && directory.owner_of(requests[i].line) == sdu_tb_directory::NONE) begin
+        line_seen[requests[i].line] = 1;
+        needed++;
+      end
+    end
+    supply = evictions.exists(line[7:0]) ? evictions[line[7:0]] : 0;
+    for (int way = 0; way < 4; way++) begin
+      if (!directory.lookup(directory.bank_of(line), directory.set_of(line), way, held)) begin
+        supply++;
+      end
+    end
+    while (needed > supply) begin
+      if (!start_eviction(line)) begin
+        break;
+      end
+      supply++;
+    end
+  endfunction
+
+  function bit start_eviction(bit [39:0] line);
     bit [39:0] candidates [$];
     bit [39:0] idle_candidates [$];
     bit [39:0] victim;
     bit [39:0] held;
-    probe_t probe;
-    if (set_evicting.exists(line[7:0])) begin
-      return;
-    end
     for (int way = 0; way < 4; way++) begin
       if (directory.lookup(directory.bank_of(line), directory.set_of(line), way, held) && !probe_pending(held)) begin
         candidates.push_back(held);
@@ -390,26 +586,41 @@ class sdu_tb_l2;
       end
     end
     if (candidates.size() == 0) begin
-      return;
+      return 0;
     end
-    if (idle_candidates.size() != 0 && random.chance(700)) begin
+    if (victim_oldest) begin
+      victim = oldest_line(idle_candidates.size() != 0 ? idle_candidates : candidates);
+    end else if (idle_candidates.size() != 0 && random.chance(700)) begin
       victim = idle_candidates[random.below(idle_candidates.size())];
     end else begin
       victim = candidates[random.below(candidates.size())];
     end
-    probe.line = victim;
-    probe.for_other = 0;
-    probe.not_before = 0;
-    probe_queue.push_back(probe);
-    set_evicting[line[7:0]] = 1;
+    schedule_probe(victim, 0, 0);
+    if (evictions.exists(line[7:0])) begin
+      evictions[line[7:0]]++;
+    end else begin
+      evictions[line[7:0]] = 1;
+    end
+    return 1;
+  endfunction
+
+  // the line acknowledged longest ago
+  function bit [39:0] oldest_line(bit [39:0] lines [$]);
+    bit [39:0] oldest;
+    oldest = lines[0];
+    foreach (lines[i]) begin
+      if (last_ack_cycle[lines[i]] < last_ack_cycle[oldest]) begin
+        oldest = lines[i];
+      end
+    end
+    return oldest;
   endfunction
 
   function void decide(longint cycle);
     bit [39:0] released [$];
     bit line_seen [bit [39:0]];
+    bit probed_before [bit [39:0]];
     int target;
-    bit probe_before;
-    bit [39:0] probe_before_line;
     request_t request;
     bit [1:0] used;
     int lane;
@@ -422,8 +633,8 @@ class sdu_tb_l2;
     drive_ack_valid = '0;
     drive_ack_id = 18'(random.next());
     drive_ack_way = 4'(random.next());
-    drive_prb_valid = 0;
-    drive_prb_line = 40'(random.next());
+    drive_prb_valid = '0;
+    drive_prb_line = 80'({random.next(), random.next()});
     if (in_reset) begin
       drive_agent_ready = 0;
       return;
@@ -483,8 +694,11 @@ class sdu_tb_l2;
         i--;
       end
     end
-    probe_before = probe_busy;
-    probe_before_line = probe_current.line;
+    for (int i = 0; i < 2; i++) begin
+      foreach (probe_sent[i][j]) begin
+        probed_before[probe_sent[i][j].line] = 1;
+      end
+    end
     for (int i = 0; i < requests.size() && used != 2'b11 && !hold_all; i++) begin
       if (line_seen.exists(requests[i].line)) begin
         continue;
@@ -513,7 +727,7 @@ class sdu_tb_l2;
       if (directory.owner_of(request.line) == sdu_tb_directory::OTHER) begin
         continue;
       end
-      if (probe_busy && probe_current.line == request.line) begin
+      if (probe_outstanding(request.line)) begin
         continue;
       end
       if (directory.core_owns(request.line)) begin
@@ -524,6 +738,11 @@ class sdu_tb_l2;
           evict_for(request.line);
           continue;
         end
+        new_way_acks++;
+        if (way_freed.exists({request.line[7:0], 2'(way)})) begin
+          way_freed.delete({request.line[7:0], 2'(way)});
+          replaced_way_acks++;
+        end
       end
       if (used == 2'b00) begin
         lane = random.below(2);
@@ -531,7 +750,7 @@ class sdu_tb_l2;
         lane = used[0] ? 1 : 0;
       end
       // rule 2 of the l2, checked on what goes to the pins
-      if (probe_before && probe_before_line == request.line) begin
+      if (probed_before.exists(request.line)) begin
         sdu_tb_log::error($sformatf("l2 model: ack of %s between its probe and the response", sdu_tb_reference::line_text(request.line)));
       end
       used[lane] = 1;
@@ -555,16 +774,23 @@ class sdu_tb_l2;
       end
     end
 
-    // probes without a credit, on purpose
-    if (injected_probe_cycle.size() != 0 && injected_probe_cycle[0] <= cycle) begin
-      if (trace) begin
-        sdu_tb_log::note($sformatf("l2 probe without a credit %s", sdu_tb_reference::line_text(injected_probe_line[0])));
+    // probes without a credit, on purpose, one a lane
+    used = '0;
+    for (int i = 0; i < injected_probe_cycle.size(); i++) begin
+      lane = injected_probe_lane[i];
+      if (injected_probe_cycle[i] > cycle || used[lane]) begin
+        continue;
       end
-      drive_prb_valid = 1;
-      drive_prb_line = injected_probe_line[0];
-      void'(injected_probe_cycle.pop_front());
-      void'(injected_probe_line.pop_front());
-      return;
+      if (trace) begin
+        sdu_tb_log::note($sformatf("l2 probe without a credit lane %0d %s", lane, sdu_tb_reference::line_text(injected_probe_line[i])));
+      end
+      used[lane] = 1;
+      drive_prb_valid[lane] = 1;
+      drive_prb_line[40*lane +: 40] = injected_probe_line[i];
+      injected_probe_cycle.delete(i);
+      injected_probe_line.delete(i);
+      injected_probe_lane.delete(i);
+      i--;
     end
 
     // the second core asks for lines
@@ -574,41 +800,74 @@ class sdu_tb_l2;
         schedule_probe(line, 0, 1);
       end
     end
-    if (probe_busy || probe_credit == 0) begin
-      return;
-    end
-    if (probe_on_credit) begin
-      probe_on_credit = 0;
-      probe.line = probe_on_credit_line;
-      probe.for_other = 1;
-      probe.not_before = 0;
-      send_probe(probe, cycle);
-      return;
-    end
-    for (int i = 0; i < probe_queue.size(); i++) begin
-      if (probe_queue[i].not_before > cycle) begin
-        continue;
+    // a probe on each lane as soon as its first credit is in
+    if (probe_on_credit != 0) begin
+      for (int i = 0; i < probe_lanes; i++) begin
+        if (probe_on_credit[i] && probe_credit[i] != 0) begin
+          probe_on_credit[i] = 0;
+          probe.line = probe_on_credit_line[i];
+          probe.for_other = 1;
+          probe.lane = i;
+          send_probe(probe, cycle);
+        end
       end
-      probe = probe_queue[i];
-      probe_queue.delete(i);
-      if (probe.for_other && directory.owner_of(probe.line) == sdu_tb_directory::OTHER) begin
+      return;
+    end
+
+    // one probe a lane, the lane with more credits first
+    for (int pass = 0; pass < 2; pass++) begin
+      lane = pick_lane(used);
+      if (lane < 0) begin
         break;
       end
-      send_probe(probe, cycle);
-      break;
+      used[lane] = 1;
+      for (int i = 0; i < probe_queue.size(); i++) begin
+        if (probe_queue[i].not_before > cycle || (probe_queue[i].lane >= 0 && probe_queue[i].lane != lane)) begin
+          continue;
+        end
+        probe = probe_queue[i];
+        probe_queue.delete(i);
+        if (probe.for_other && directory.owner_of(probe.line) == sdu_tb_directory::OTHER) begin
+          break;
+        end
+        probe.lane = lane;
+        send_probe(probe, cycle);
+        break;
+      end
     end
   endfunction
 
-  function void send_probe(probe_t probe, longint cycle);
-    if (trace) begin
-      sdu_tb_log::note($sformatf("l2 probe %s", sdu_tb_reference::line_text(probe.line)));
+  function int pick_lane(bit [1:0] used);
+    int best;
+    best = -1;
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      if (used[lane] || probe_credit[lane] == 0 || probe_sent[lane].size() >= probe_credits) begin
+        continue;
+      end
+      if (best < 0 || probe_credit[lane] > probe_credit[best]
+          || (probe_credit[lane] == probe_credit[best] && random.below(2) == 1)) begin
+        best = lane;
+      end
     end
-    drive_prb_valid = 1;
-    drive_prb_line = probe.line;
-    probe_credit--;
-    probe_busy = 1;
-    probe_current = probe;
-    probe_sent_cycle = cycle;
+    return best;
+  endfunction
+
+  function void send_probe(probe_t probe, longint cycle);
+    int lane;
+    lane = probe.lane;
+    if (trace) begin
+      sdu_tb_log::note($sformatf("l2 probe lane %0d %s", lane, sdu_tb_reference::line_text(probe.line)));
+    end
+    drive_prb_valid[lane] = 1;
+    drive_prb_line[40*lane +: 40] = probe.line;
+    probe.sent = cycle;
+    probe.prompt = probe_sent[lane].size() == 0 && !directory.core_owns(probe.line);
+    probe_credit[lane]--;
+    probe_sent[lane].push_back(probe);
     probes_total++;
+    lane_probes[lane]++;
+    if (!probe.for_other) begin
+      replacement_probes++;
+    end
   endfunction
 endclass
