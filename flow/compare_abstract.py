@@ -5,13 +5,17 @@ The macro's class, size, origin and site, every pin (its direction, use and ever
 every obstruction on the kit's routing and cut layers must be equal. Obstructions on the other
 layers (threshold-voltage implants and wells) follow the cells inside the partition, which an
 ECO changes; they are counted and listed per layer, not judged. With --pins-only, which serves
-a level laid out again, no obstruction is judged, since they follow its new routing. Any line
-that the script does not read, or a file without a macro, fails it.
+a level laid out again, no obstruction is judged, since they follow its new routing. A port
+that has become a bus keeps its old shapes on the bit that --renamed names, and pins new in the
+abstract are allowed where their names match --added. Any line that the script does not read,
+or a file without a macro, fails it.
 
     compare_abstract.py --tech TECH.lef --new NEW.lef --old OLD.lef [--pins-only]
+        [--renamed OLD=NEW ...] [--added REGEX]
 """
 import argparse
 import collections
+import re
 import sys
 
 
@@ -110,7 +114,10 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--old", required=True)
     parser.add_argument("--pins-only", action="store_true")
+    parser.add_argument("--renamed", action="append", default=[], metavar="OLD=NEW")
+    parser.add_argument("--added", metavar="REGEX")
     args = parser.parse_args()
+    renamed = dict(pair.split("=", 1) for pair in args.renamed)
 
     types = layer_types(args.tech)
     if not any(kind == "ROUTING" for kind in types.values()):
@@ -126,14 +133,17 @@ def main():
 
     if new.header != old.header:
         failures.append(f"macro header differs: {new.header} against {old.header}")
-    missing = sorted(set(old.pins) - set(new.pins))
-    extra = sorted(set(new.pins) - set(old.pins))
+    old_pins = {renamed.get(name, name): shapes for name, shapes in old.pins.items()}
+    missing = sorted(set(old_pins) - set(new.pins))
+    extra = sorted(set(new.pins) - set(old_pins))
+    added = [pin for pin in extra if args.added and re.fullmatch(args.added, pin)]
+    extra = [pin for pin in extra if pin not in added]
     if missing or extra:
         failures.append(f"pins missing {missing[:5]}, pins added {extra[:5]}")
-    changed = sorted(pin for pin in set(new.pins) & set(old.pins) if new.pins[pin] != old.pins[pin])
+    changed = sorted(pin for pin in set(new.pins) & set(old_pins) if new.pins[pin] != old_pins[pin])
     if changed:
         failures.append(f"{len(changed)} pins differ, the first {changed[0]}")
-    print(f"pins: {len(new.pins)} and {len(old.pins)}, {len(changed)} differ")
+    print(f"pins: {len(new.pins)} and {len(old.pins)}, {len(changed)} differ, {len(added)} new as allowed")
 
     for layer in sorted(set(new.obstructions) | set(old.obstructions)):
         kind = types.get(layer)

@@ -90,10 +90,16 @@ OLD_PINS ?= $(RELEASE_1_0)/build/pins
 # the lines that give the neighbours' delays, drives and loads, in order
 external_delays = grep -E '^set_(input|output)_delay|^set_driving_cell|^set_load' $(1)
 
+# Release 3.0's second probe lane: the one-lane port's pins become bit 0 of its buses, in
+# their places, and the second lane's pins are new.
+INTERFACE_RENAMED := --renamed l2_prb_valid=l2_prb_valid[0] --renamed l2_prb_credit=l2_prb_credit[0] \
+	--renamed l2_prs_valid=l2_prs_valid[0]
+INTERFACE_ADDED := --added 'l2_(prb_valid|prb_credit|prs_valid)\[1\]|l2_prb_line\[(4[0-9]|[5-7][0-9])\]'
+
 define grade_interface
 status=0; \
-$(call compare_abstract,$(1),$(OLD_TOP_LEF)) --pins-only || status=1; \
-( $(call same_files,$(2)=$(OLD_PINS)) ) || status=1; \
+$(call compare_abstract,$(1),$(OLD_TOP_LEF)) --pins-only $(INTERFACE_RENAMED) $(INTERFACE_ADDED) || status=1; \
+python3 flow/compare_pin_orders.py --new $(2) --old $(OLD_PINS) $(INTERFACE_RENAMED) $(INTERFACE_ADDED) || status=1; \
 git show $(RELEASE_1_1_COMMIT):constraints/sdu_top_func.sdc > $(GRADE_INTERFACE)/sdu_top_func_1.1.sdc || status=1; \
 if diff <($(call external_delays,$(3))) <($(call external_delays,$(GRADE_INTERFACE)/sdu_top_func_1.1.sdc)) > /dev/null \
   && test -n "$$($(call external_delays,$(3)))"; then echo "same     external delays in $(3)"; \
@@ -107,32 +113,37 @@ grade-interface:
 	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout_900/sdu_top/spared.def PIN_ORDER_DIR=$(GRADE_PINS)
 	$(call grade_interface,$(GRADE_TOP_LEF),$(GRADE_PINS),$(GRADE_SDC))
 
-# Bad copies that must fail: the top's abstract with one pin moved by one track, a pin file
-# with two pins swapped, and the constraints with one external delay changed.
+# Bad copies of the grade's own files that must fail: the top's abstract with one pin moved by
+# one track, the same with one new pin under a name that the second probe lane does not have, a
+# pin file with two pins swapped, and the constraints with one external delay changed.
 GRADE_INTERFACE_TEST := $(GRADE_INTERFACE)/selftest
 grade-interface-selftest:
 	rm -rf $(GRADE_INTERFACE_TEST) && mkdir -p $(GRADE_INTERFACE_TEST)/pins
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=build/layout_900/sdu_top/spared.def PIN_ORDER_DIR=$(GRADE_PINS)
 	awk '/^ *PIN / && !done { pin = 1 } pin && /RECT/ && !done { $$3 = $$3 + 0.072; $$5 = $$5 + 0.072; done = 1 } { print }' \
-		$(OLD_TOP_LEF) > $(GRADE_INTERFACE_TEST)/sdu_top.lef
-	cp $(OLD_PINS)/* $(GRADE_INTERFACE_TEST)/pins/
-	first=$$(ls $(OLD_PINS) | head -1); \
+		$(GRADE_TOP_LEF) > $(GRADE_INTERFACE_TEST)/sdu_top.lef
+	sed 's/l2_prb_line\[79\]/l2_prb_line[80]/' $(GRADE_TOP_LEF) > $(GRADE_INTERFACE_TEST)/sdu_top_renamed.lef
+	! cmp -s $(GRADE_TOP_LEF) $(GRADE_INTERFACE_TEST)/sdu_top_renamed.lef
+	cp $(GRADE_PINS)/* $(GRADE_INTERFACE_TEST)/pins/
+	first=$$(ls $(GRADE_PINS) | grep -v edges | head -1); \
 	awk 'NR == 2 { second = $$0; next } NR == 3 { print; print second; next } { print }' \
-		$(OLD_PINS)/$$first > $(GRADE_INTERFACE_TEST)/pins/$$first
+		$(GRADE_PINS)/$$first > $(GRADE_INTERFACE_TEST)/pins/$$first
 	sed '0,/-max 650 /s//-max 640 /' $(GRADE_SDC) > $(GRADE_INTERFACE_TEST)/sdu_top_func.sdc
 	@status=0; \
-	for case in "$(GRADE_INTERFACE_TEST)/sdu_top.lef $(OLD_PINS) $(GRADE_SDC)" \
-	    "$(OLD_TOP_LEF) $(GRADE_INTERFACE_TEST)/pins $(GRADE_SDC)" \
-	    "$(OLD_TOP_LEF) $(OLD_PINS) $(GRADE_INTERFACE_TEST)/sdu_top_func.sdc"; do \
+	for case in "$(GRADE_INTERFACE_TEST)/sdu_top.lef $(GRADE_PINS) $(GRADE_SDC)" \
+	    "$(GRADE_INTERFACE_TEST)/sdu_top_renamed.lef $(GRADE_PINS) $(GRADE_SDC)" \
+	    "$(GRADE_TOP_LEF) $(GRADE_INTERFACE_TEST)/pins $(GRADE_SDC)" \
+	    "$(GRADE_TOP_LEF) $(GRADE_PINS) $(GRADE_INTERFACE_TEST)/sdu_top_func.sdc"; do \
 	  set -- $$case; \
 	  if $(MAKE) --no-print-directory grade-interface-case CASE_LEF=$$1 CASE_PINS=$$2 CASE_SDC=$$3 \
 	      > $(GRADE_INTERFACE_TEST)/case.log 2>&1; then \
 	    echo "grade-interface-selftest: $$case passed"; status=1; \
 	  else grep -h "FAIL\|DIFFERS" $(GRADE_INTERFACE_TEST)/case.log | head -2; fi; \
 	done; \
-	if $(MAKE) --no-print-directory grade-interface-case CASE_LEF=$(OLD_TOP_LEF) CASE_PINS=$(OLD_PINS) CASE_SDC=$(GRADE_SDC) \
-	    > $(GRADE_INTERFACE_TEST)/good.log 2>&1; then echo "grade-interface-selftest: 1.1's own files pass"; \
-	else echo "grade-interface-selftest: 1.1's own files fail"; status=1; fi; \
-	if [ $$status = 0 ]; then echo "grade-interface-selftest: all three bad copies fail"; fi; \
+	if $(MAKE) --no-print-directory grade-interface-case CASE_LEF=$(GRADE_TOP_LEF) CASE_PINS=$(GRADE_PINS) CASE_SDC=$(GRADE_SDC) \
+	    > $(GRADE_INTERFACE_TEST)/good.log 2>&1; then echo "grade-interface-selftest: the grade's own files pass"; \
+	else echo "grade-interface-selftest: the grade's own files fail"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "grade-interface-selftest: all four bad copies fail"; fi; \
 	exit $$status
 
 .PHONY: grade-interface-case

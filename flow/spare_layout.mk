@@ -76,11 +76,12 @@ spares-tracker-layout: $(SPARE_VIEWS)/sdu_tracker.done
 spares-top-layout: $(SPARE_VIEWS)/sdu_top.done
 spares-layout: spares-slice-layout spares-tracker-layout spares-top-layout
 
-# The frozen checks of 2.1 start from 2.0's routed DEF of each level, which the tree lays out
-# again before the spare stage. Each must equal the one of 2.0's release build byte for byte,
-# by the checksums in runs/release-2.0-routed.sha256.
+# The slice's frozen check starts from 2.0's routed DEF of the slice, which the tree lays out
+# again before the spare stage. It must equal the one of 2.0's release build byte for byte, by
+# its checksum in runs/release-2.0-routed.sha256. The tracker and the top of 3.0 are laid out
+# anew, so their lines there are not checked.
 RELEASE_2_0_SUMS := runs/release-2.0-routed.sha256
-release_2_0_start = grep -v '^\#' $(1) | sha256sum --strict -c -
+release_2_0_start = grep -v '^\#' $(1) | grep '/sdu_slice/routed.def$$' | sha256sum --strict -c -
 
 .PHONY: release-2.0-start release-2.0-start-selftest
 release-2.0-start:
@@ -89,10 +90,10 @@ release-2.0-start:
 # a copy of the slice's DEF with one character changed, put in its place in the list, must fail
 RELEASE_2_0_TEST := build/release-2.0-start
 release-2.0-start-selftest:
-	rm -rf $(RELEASE_2_0_TEST) && mkdir -p $(RELEASE_2_0_TEST)
-	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' build/layout_900/sdu_slice/routed.def > $(RELEASE_2_0_TEST)/routed.def
-	! cmp -s build/layout_900/sdu_slice/routed.def $(RELEASE_2_0_TEST)/routed.def
-	sed 's#build/layout_900/sdu_slice/routed.def#$(RELEASE_2_0_TEST)/routed.def#' $(RELEASE_2_0_SUMS) > $(RELEASE_2_0_TEST)/sums
+	rm -rf $(RELEASE_2_0_TEST) && mkdir -p $(RELEASE_2_0_TEST)/sdu_slice
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' build/layout_900/sdu_slice/routed.def > $(RELEASE_2_0_TEST)/sdu_slice/routed.def
+	! cmp -s build/layout_900/sdu_slice/routed.def $(RELEASE_2_0_TEST)/sdu_slice/routed.def
+	sed 's#build/layout_900/sdu_slice/routed.def#$(RELEASE_2_0_TEST)/sdu_slice/routed.def#' $(RELEASE_2_0_SUMS) > $(RELEASE_2_0_TEST)/sums
 	if ( $(call release_2_0_start,$(RELEASE_2_0_TEST)/sums) ) > $(RELEASE_2_0_TEST)/bad.log 2>&1; then \
 	  echo "release-2.0-start-selftest: the changed DEF passed"; exit 1; fi
 	grep "FAILED" $(RELEASE_2_0_TEST)/bad.log

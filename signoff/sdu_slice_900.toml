@@ -6,8 +6,9 @@ synth = "build/synth_900/sdu_slice/synth.v"
 def = "build/layout_900/sdu_slice/spared.def"
 gds = "build/layout_900/sdu_slice/results/asap7/sdu_slice/spares/6_final.gds"
 
-# Release 2.1 is release 2.0 with spare cells in free sites of its routed layout, where fill
-# stood. The start is 2.0's routed DEF, which the tree lays out byte for byte as clean-04 did.
+# The slice of releases 2.1 and 3.0 is release 2.0's with spare cells in free sites of its
+# routed layout, where fill stood. The start is 2.0's routed DEF, which the tree lays out byte
+# for byte as clean-04 did.
 [frozen]
 start = "build/layout_900/sdu_slice/routed.def"
 keep = ["logic", "placement", "ports", "pins", "pin_order", "outline"]

@@ -6,15 +6,9 @@ synth = "build/synth_900/sdu_top/synth.v"
 def = "build/layout_900/sdu_top/spared.def"
 gds = "build/layout_900/sdu_top/results/asap7/sdu_top/spares/6_final.gds"
 
-# Release 2.1 is release 2.0 with spare cells in free sites of its routed layout, where fill
-# stood, on the partitions of 2.1. The start is 2.0's routed DEF, which the tree lays out byte
-# for byte as clean-04 did. The outline, pins and pin orders stay those of 1.1, which the grade
-# interface check compares.
-[frozen]
-start = "build/layout_900/sdu_top/routed.def"
-keep = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "every cell of release 2.0 keeps its master and place, and its ports, pins and outline stay; the spare cells are new in 2.1 and the fill that they replace is not compared"
+# A layout of its own in release 3.0 on the partitions of 3.0, with spare cells seeded into
+# free sites of the routed layout as in 2.1. Every pin of 1.1 keeps its place, which the grade
+# interface check compares, and the second probe lane's pins are new.
 
 # the workload at the grade's period
 [power]
@@ -34,7 +28,7 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# routed partitions of 2.1, with their abstracts, timing views, GDS and sign-off runs
+# routed partitions of 3.0, with their abstracts, timing views, GDS and sign-off runs
 [[macro]]
 name = "sdu_slice"
 lef = "build/layout_900/views_spares/sdu_slice.lef"

@@ -6,13 +6,8 @@ synth = "build/synth_900/sdu_tracker/synth.v"
 def = "build/layout_900/sdu_tracker/routed/spared.def"
 gds = "build/layout_900/sdu_tracker/results/asap7/sdu_tracker/spares/6_final.gds"
 
-# Release 2.1 is release 2.0 with spare cells in free sites of its routed layout, where fill
-# stood. The start is 2.0's routed DEF, which the tree lays out byte for byte as clean-04 did.
-[frozen]
-start = "build/layout_900/sdu_tracker/routed/routed.def"
-keep = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "every cell of release 2.0 keeps its master and place, and its ports, pins and outline stay; the spare cells are new in 2.1 and the fill that they replace is not compared"
+# A layout of its own in release 3.0, for the two-lane probe port, with spare cells seeded
+# into free sites of the routed layout as in 2.1.
 
 # the workload at the grade's period
 [power]

@@ -21,15 +21,25 @@ foreach port $::slice_north_ports {
   }
 }
 
-# north edge: L2 port, spread over the middle of the edge
+# North edge: L2 port, spread over the middle of the edge. The second probe lane follows
+# the rest to the east, so that every pin of the one-lane port keeps its place.
 set l2_pins {}
+set probe_lane1_pins {}
 foreach port {l2_agent_ready l2_sdu_ready l2_req_credit l2_req_valid l2_req_id l2_req_line
               l2_ack_valid l2_ack_id l2_ack_way l2_prb_valid l2_prb_line l2_prb_credit l2_prs_valid} {
-  lappend l2_pins {*}[port_bits $port]
+  set bits [port_bits $port]
+  if { [string match l2_pr* $port] } {
+    set lane_width [expr { [llength $bits] / 2 }]
+    lappend l2_pins {*}[lrange $bits 0 [expr { $lane_width - 1 }]]
+    lappend probe_lane1_pins {*}[lrange $bits $lane_width end]
+  } else {
+    lappend l2_pins {*}$bits
+  }
 }
 set north_step 0.576
 set north_first [expr { ($width - ([llength $l2_pins] - 1) * $north_step) / 2.0 }]
 place_row $l2_pins north $north_first $north_step
+place_row $probe_lane1_pins north [expr { $north_first + [llength $l2_pins] * $north_step }] $north_step
 
 # west edge: clock, reset, scan and the top's epoch and limit signals, with clk at mid-height
 set west_pins {}
