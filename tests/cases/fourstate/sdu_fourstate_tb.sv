@@ -2,7 +2,7 @@
 
 module sdu_fourstate_tb;
 
-  localparam realtime CLK_PERIOD = 1.25ns;
+  localparam realtime CLK_PERIOD = 1.111ns;
   localparam realtime PCLK_PERIOD = 10ns;
   // pclk is offset so that no edge of the two clocks ever meets
   localparam realtime PCLK_OFFSET = 0.3ns;
@@ -65,10 +65,10 @@ module sdu_fourstate_tb;
   logic [1:0]   l2_ack_valid;
   logic [17:0]  l2_ack_id;
   logic [3:0]   l2_ack_way;
-  logic         l2_prb_valid;
-  logic [39:0]  l2_prb_line;
-  logic         l2_prb_credit;
-  logic         l2_prs_valid;
+  logic [1:0]   l2_prb_valid;
+  logic [79:0]  l2_prb_line;
+  logic [1:0]   l2_prb_credit;
+  logic [1:0]   l2_prs_valid;
   logic         l2_sdu_ready;
   logic         l2_agent_ready;
 
@@ -210,7 +210,7 @@ module sdu_fourstate_tb;
   always @(negedge clk) begin
     if (clk_checking) begin
       commit_credits += (cmt_credit[0] === 1'b1) + (cmt_credit[1] === 1'b1);
-      probe_credits += l2_prb_credit === 1'b1;
+      probe_credits += (l2_prb_credit[0] === 1'b1) + (l2_prb_credit[1] === 1'b1);
     end
   end
 
@@ -312,7 +312,7 @@ module sdu_fourstate_tb;
     l2_ack_valid = '0;
     l2_ack_id = '0;
     l2_ack_way = '0;
-    l2_prb_valid = 1'b0;
+    l2_prb_valid = '0;
     l2_prb_line = '0;
     l2_agent_ready = 1'b0;
     scan_en = 1'b0;
@@ -378,8 +378,8 @@ module sdu_fourstate_tb;
     if (commit_credits != COMMIT_CREDITS) begin
       fail($sformatf("%0d commit credits returned, expected %0d", commit_credits, COMMIT_CREDITS));
     end
-    if (probe_credits != 1) begin
-      fail($sformatf("%0d probe credits returned, expected 1", probe_credits));
+    if (probe_credits != 8) begin
+      fail($sformatf("%0d probe credits returned, expected 8", probe_credits));
     end
 
     // summary
