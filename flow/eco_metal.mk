@@ -81,12 +81,14 @@ eco-views:
 	    VIEW_CORNER=$${pair%:*} CORNER=$${pair#*:} VIEW_DIR=$(CURDIR)/$(ECO_BUILD)/views || exit 1; \
 	done
 
-# The two rehearsals of the stage, built and judged from the release's routed layouts with
-# spares, alone or after make signoff: each change set's layout, its test on the release's
-# RTL, which must fail, a whole sign-off run of its configuration, the scan check of its
-# netlist and flat timing across the hierarchy with the changed level. A rehearsal that fails
-# is a listed miss, not a failed release; each step runs, and the target fails if any does.
+# The two rehearsals of the stage, built and judged from release 2.1's routed layouts with
+# spares: each change set's layout, its test on the release's RTL, which must fail, a whole
+# sign-off run of its configuration, the scan check of its netlist and flat timing across the
+# hierarchy with the changed level. Their patches and edits are made on 2.1's sources and
+# layouts (commit 2a3638d), where make rehearsals runs them; this tree's tracker, top and
+# testbench differ, so here the target stops.
 REHEARSALS := slice_stream top_ready
+REHEARSAL_COMMIT := 2a3638dae7377ed1847e8ab774a45869883f3bb9
 REHEARSAL_CORES ?= $(SIGNOFF_CORES)
 rehearsal_scan_sdu_slice = scan-slice SCAN_SLICE_NETLIST=$(ECO_BUILD)/eco.v
 rehearsal_scan_sdu_top = scan-top SCAN_TOP_NETLIST=$(ECO_BUILD)/eco.v
@@ -98,6 +100,9 @@ rehearsal_flat_sdu_top = FLAT_TOP_NETLIST=build/signoff/eco_$(ECO)/layout/final.
 
 .PHONY: rehearsals rehearsal
 rehearsals:
+	@if [ "$$(git rev-parse HEAD 2>/dev/null)" != $(REHEARSAL_COMMIT) ]; then \
+	  echo "rehearsals: the change sets of eco/ are made on release 2.1; run them in a checkout of $(REHEARSAL_COMMIT)"; \
+	  exit 1; fi
 	@status=0; \
 	for eco in $(REHEARSALS); do $(MAKE) --no-print-directory rehearsal ECO=$$eco || status=1; done; \
 	exit $$status
