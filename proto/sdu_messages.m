@@ -14,6 +14,8 @@ const
   PORT_DEPTH: 3;
   DOWN_DEPTH: 3;
   LINE_DEPTH: 2;
+  LANES: 2;
+  CREDITS: 2;
 
 type
   slice_t: 0..SLICES-1;
@@ -24,6 +26,9 @@ type
   buffer_t: 0..BUFFERS-1;
   seq_t: 0..STORES;
   count_t: 0..ENTRIES;
+  lane_t: scalarset(LANES);
+  credit_t: 0..CREDITS;
+  slot_t: 0..CREDITS-1;
 
   input_kind_t: enum { in_store, in_close };
   input_t: record
@@ -49,9 +54,7 @@ type
     epoch: epoch_t;
   end;
 
-  l2_kind_t: enum { l2_ack, l2_probe };
   l2_msg_t: record
-    kind: l2_kind_t;
     entry: entry_t;
     epoch: epoch_t;
     way: way_t;
@@ -91,7 +94,7 @@ type
     buffer: buffer_t;
     owned: boolean;
     way: way_t;
-    held: boolean;
+    held: array [lane_t] of boolean;
   end;
 
   owner_t: enum { owner_none, owner_core, owner_other };
@@ -102,6 +105,26 @@ type
     line: line_t;
   end;
 
+  -- the unit's end of a probe lane: probes not yet answered, oldest first,
+  -- the first of them held while held is set
+  lane_state_t: record
+    probe: array [slot_t] of line_t;
+    probes: credit_t;
+    held: boolean;
+  end;
+
+  sent_probe_t: record
+    line: line_t;
+    for_other: boolean;
+  end;
+
+  -- the l2's end of a probe lane
+  l2_lane_t: record
+    credits: credit_t;
+    sent: array [slot_t] of sent_probe_t;
+    sents: credit_t;
+  end;
+
 var
   slice: array [slice_t] of slice_state_t;
 
@@ -110,7 +133,7 @@ var
   released: array [epoch_t] of boolean;
   tokens: array [epoch_t] of array [slice_t] of boolean;
   drained: array [epoch_t] of array [slice_t] of boolean;
-  probe_held: boolean;
+  lane: array [lane_t] of lane_state_t;
 
   current: epoch_t;
   oldest: epoch_t;
@@ -125,10 +148,7 @@ var
   l2_request: array [entry_t] of l2_request_t;
   l2_channel: array [line_t] of array [0..LINE_DEPTH-1] of l2_msg_t;
   l2_count: array [line_t] of 0..LINE_DEPTH;
-  probe_credit: boolean;
-  probe_line: line_t;
-  probe_for_other: boolean;
-  response: boolean;
+  l2_lane: array [lane_t] of l2_lane_t;
 
 function slice_of(l: line_t): slice_t;
 begin
@@ -213,15 +233,12 @@ begin
   undefine slice[s].input[slice[s].inputs];
 end;
 
-procedure push_line(l: line_t; k: l2_kind_t; n: entry_t; e: epoch_t; w: way_t);
+procedure push_line(l: line_t; n: entry_t; e: epoch_t; w: way_t);
 begin
   assert l2_count[l] < LINE_DEPTH "l2 channel overflow";
-  l2_channel[l][l2_count[l]].kind := k;
-  if k = l2_ack then
-    l2_channel[l][l2_count[l]].entry := n;
-    l2_channel[l][l2_count[l]].epoch := e;
-    l2_channel[l][l2_count[l]].way := w;
-  end;
+  l2_channel[l][l2_count[l]].entry := n;
+  l2_channel[l][l2_count[l]].epoch := e;
+  l2_channel[l][l2_count[l]].way := w;
   l2_count[l] := l2_count[l] + 1;
 end;
 
@@ -234,6 +251,85 @@ begin
   end;
   l2_count[l] := l2_count[l] - 1;
   undefine l2_channel[l][l2_count[l]];
+end;
+
+-- a probe is sent on a lane and waits there, behind every earlier probe of the lane
+procedure send_probe(k: lane_t; l: line_t; other: boolean);
+begin
+  l2_lane[k].credits := l2_lane[k].credits - 1;
+  l2_lane[k].sent[l2_lane[k].sents].line := l;
+  l2_lane[k].sent[l2_lane[k].sents].for_other := other;
+  l2_lane[k].sents := l2_lane[k].sents + 1;
+  assert lane[k].probes < CREDITS "probe without a credit";
+  lane[k].probe[lane[k].probes] := l;
+  lane[k].probes := lane[k].probes + 1;
+end;
+
+-- the l2 takes the response and its credit in the same step
+procedure answer_probe(k: lane_t);
+var
+  l: line_t;
+begin
+  l := lane[k].probe[0];
+  for j: 0..CREDITS-2 do
+    if j + 1 < lane[k].probes then
+      lane[k].probe[j] := lane[k].probe[j + 1];
+    end;
+  end;
+  lane[k].probes := lane[k].probes - 1;
+  undefine lane[k].probe[lane[k].probes];
+  lane[k].held := false;
+
+  assert l2_lane[k].sents > 0 "response without a probe";
+  assert l2_lane[k].sent[0].line = l "response to a probe that is not the oldest of its lane";
+  assert l2_lane[k].credits < CREDITS "probe credit beyond the lane's count";
+  l2_lane[k].credits := l2_lane[k].credits + 1;
+  for s: slice_t do
+    for b: buffer_t do
+      assert !(slice[s].buffers[b].valid & slice[s].buffers[b].relied & slice[s].buffers[b].line = l)
+        "line given up after a younger epoch relied on it";
+    end;
+  end;
+
+  -- an earlier response may have given the line up already
+  if l2_lane[k].sent[0].for_other then
+    owner[l] := owner_other;
+    undefine owner_way[l];
+  elsif owner[l] = owner_core then
+    owner[l] := owner_none;
+    undefine owner_way[l];
+  end;
+  for j: 0..CREDITS-2 do
+    if j + 1 < l2_lane[k].sents then
+      l2_lane[k].sent[j] := l2_lane[k].sent[j + 1];
+    end;
+  end;
+  l2_lane[k].sents := l2_lane[k].sents - 1;
+  undefine l2_lane[k].sent[l2_lane[k].sents];
+end;
+
+function probe_sent(l: line_t): boolean;
+begin
+  for k: lane_t do
+    for j: slot_t do
+      if j < l2_lane[k].sents & l2_lane[k].sent[j].line = l then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function probe_for(other: boolean): boolean;
+begin
+  for k: lane_t do
+    for j: slot_t do
+      if j < l2_lane[k].sents & l2_lane[k].sent[j].for_other = other then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function down_room(n: 0..DOWN_DEPTH): boolean;
@@ -300,6 +396,45 @@ end;
 
 -- ghost checks
 
+function revoke_on_way(s: slice_t; b: buffer_t): boolean;
+begin
+  for j: 0..DOWN_DEPTH-1 do
+    if j < slice[s].downs & slice[s].down[j].kind = dn_revoke & slice[s].down[j].buffer = b then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the tracker holds the line, or a slice does and no revoke is on its way
+function unit_owns(l: line_t): boolean;
+begin
+  for i: entry_t do
+    if entry[i].valid & entry[i].line = l & entry[i].owned then
+      return true;
+    end;
+  end;
+  for s: slice_t do
+    for b: buffer_t do
+      if slice[s].buffers[b].valid & slice[s].buffers[b].line = l & slice[s].buffers[b].owned
+         & !revoke_on_way(s, b) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function entry_owns(s: slice_t; b: buffer_t): boolean;
+begin
+  for i: entry_t do
+    if entry[i].valid & entry[i].slice = s & entry[i].buffer = b then
+      return entry[i].owned & entry[i].way = slice[s].buffers[b].way & !revoke_on_way(s, b);
+    end;
+  end;
+  return false;
+end;
+
 function covered(s: slice_t; b: buffer_t): boolean;
 var
   l: line_t;
@@ -320,6 +455,7 @@ var
 begin
   l := slice[s].buffers[b].line;
   e := slice[s].buffers[b].epoch;
+  assert entry_owns(s, b) "bank write of a line the unit does not own";
   assert owner[l] = owner_core & owner_way[l] = slice[s].buffers[b].way
     "bank write without ownership";
   assert released[e] "bank write of an unreleased epoch";
@@ -375,7 +511,14 @@ begin
       drained[e][s] := false;
     end;
   end;
-  probe_held := false;
+  for k: lane_t do
+    undefine lane[k];
+    lane[k].probes := 0;
+    lane[k].held := false;
+    undefine l2_lane[k];
+    l2_lane[k].credits := CREDITS;
+    l2_lane[k].sents := 0;
+  end;
 
   current := 0;
   oldest := 0;
@@ -390,10 +533,6 @@ begin
     undefine l2_channel[l];
     l2_count[l] := 0;
   end;
-  probe_credit := true;
-  undefine probe_line;
-  undefine probe_for_other;
-  response := false;
 end;
 
 -- core and epoch manager
@@ -582,7 +721,9 @@ ruleset s: slice_t do
         entry[i].slice := s;
         entry[i].buffer := slice[s].port[0].buffer;
         entry[i].owned := false;
-        entry[i].held := false;
+        for k: lane_t do
+          entry[i].held[k] := false;
+        end;
         count[e] := count[e] + 1;
         send_request(i);
       end;
@@ -610,7 +751,7 @@ ruleset s: slice_t do
     var
       m: port_t;
       found: boolean;
-      was_held: boolean;
+      was_held: array [lane_t] of boolean;
     begin
       m := slice[s].port[p];
       drop_port(s, p);
@@ -618,7 +759,9 @@ ruleset s: slice_t do
         drained[m.epoch][s] := true;
       else
         found := false;
-        was_held := false;
+        for k: lane_t do
+          was_held[k] := false;
+        end;
         for i: entry_t do
           if entry[i].valid & entry[i].slice = s & entry[i].buffer = m.buffer then
             assert !found & entry[i].owned "unexpected done";
@@ -628,10 +771,12 @@ ruleset s: slice_t do
           end;
         end;
         assert found "done without an entry";
-        if was_held & forall i: entry_t do !(entry[i].valid & entry[i].held) end then
-          assert !response "second response";
-          probe_held := false;
-          response := true;
+        -- the held probe of a lane is answered when no entry holds it any more
+        for k: lane_t do
+          if was_held[k] & forall i: entry_t do !(entry[i].valid & entry[i].held[k]) end then
+            assert lane[k].held "response without a held probe";
+            answer_probe(k);
+          end;
         end;
       end;
     end;
@@ -640,7 +785,7 @@ end;
 
 ruleset l: line_t do
   rule "tracker takes an acknowledgment"
-    l2_count[l] > 0 & l2_channel[l][0].kind = l2_ack & down_room(1)
+    l2_count[l] > 0 & down_room(1)
   ==>
   var
     m: l2_msg_t;
@@ -654,18 +799,23 @@ ruleset l: line_t do
     count[m.epoch] := count[m.epoch] - 1;
     push_down(entry[m.entry].slice, dn_grant, entry[m.entry].buffer, m.way, 0);
   end;
+end;
 
+-- a lane applies its oldest probe once the one before it is answered; the
+-- acknowledgments that the l2 sent for its line before it arrive first
+ruleset k: lane_t do
   rule "tracker takes a probe"
-    l2_count[l] > 0 & l2_channel[l][0].kind = l2_probe & down_room(ENTRIES) & !response
+    lane[k].probes > 0 & !lane[k].held & l2_count[lane[k].probe[0]] = 0 & down_room(ENTRIES)
   ==>
+  var
+    l: line_t;
   begin
-    pop_line(l);
-    assert !probe_held "second probe";
+    l := lane[k].probe[0];
     for i: entry_t do
       if entry[i].valid & entry[i].line = l & entry[i].owned then
         if released[entry[i].epoch] then
-          entry[i].held := true;
-          probe_held := true;
+          entry[i].held[k] := true;
+          lane[k].held := true;
           push_down(entry[i].slice, dn_hold, entry[i].buffer, 0, 0);
         else
           entry[i].owned := false;
@@ -676,8 +826,8 @@ ruleset l: line_t do
         end;
       end;
     end;
-    if !probe_held then
-      response := true;
+    if !lane[k].held then
+      answer_probe(k);
     end;
   end;
 end;
@@ -718,7 +868,7 @@ end;
 ruleset i: entry_t do
   rule "l2 acknowledges"
     l2_request[i].valid & owner[l2_request[i].line] != owner_other
-    & !(!probe_credit & probe_line = l2_request[i].line)
+    & !probe_sent(l2_request[i].line)
     & (owner[l2_request[i].line] = owner_core
        | exists w: way_t do forall l: line_t do !(owner[l] = owner_core & owner_way[l] = w) end end)
     & l2_count[l2_request[i].line] < LINE_DEPTH
@@ -742,36 +892,34 @@ ruleset i: entry_t do
     end;
     owner[l] := owner_core;
     owner_way[l] := way;
-    push_line(l, l2_ack, i, l2_request[i].epoch, way);
+    push_line(l, i, l2_request[i].epoch, way);
     undefine l2_request[i];
     l2_request[i].valid := false;
   end;
 
-  -- all lines share one set, so a full set is replaced through a probe
-  ruleset v: line_t do
+  -- all lines share one set, so a full set is replaced through a probe;
+  -- one such probe at a time
+  ruleset v: line_t; k: lane_t do
     rule "l2 probes for a way"
-      l2_request[i].valid & owner[l2_request[i].line] = owner_none & probe_credit
-      & owner[v] = owner_core & l2_count[v] < LINE_DEPTH
-      & forall w: way_t do exists k: line_t do owner[k] = owner_core & owner_way[k] = w end end
+      l2_request[i].valid & owner[l2_request[i].line] = owner_none & l2_lane[k].credits > 0
+      & owner[v] = owner_core & !probe_for(false)
+      & forall w: way_t do exists n: line_t do owner[n] = owner_core & owner_way[n] = w end end
     ==>
     begin
-      probe_credit := false;
-      probe_line := v;
-      probe_for_other := false;
-      push_line(v, l2_probe, 0, 0, 0);
+      send_probe(k, v, false);
     end;
   end;
 end;
 
+-- the second core has one probe outstanding at a time
 ruleset l: line_t do
-  rule "other core probes a line"
-    owner[l] = owner_core & probe_credit & l2_count[l] < LINE_DEPTH
-  ==>
-  begin
-    probe_credit := false;
-    probe_line := l;
-    probe_for_other := true;
-    push_line(l, l2_probe, 0, 0, 0);
+  ruleset k: lane_t do
+    rule "other core probes a line"
+      owner[l] = owner_core & l2_lane[k].credits > 0 & !probe_for(true)
+    ==>
+    begin
+      send_probe(k, l, true);
+    end;
   end;
 
   rule "other core gives a line back"
@@ -780,29 +928,6 @@ ruleset l: line_t do
   begin
     owner[l] := owner_none;
   end;
-end;
-
-rule "l2 takes the probe response"
-  response
-==>
-begin
-  assert !probe_credit "response without a probe";
-  for s: slice_t do
-    for b: buffer_t do
-      assert !(slice[s].buffers[b].valid & slice[s].buffers[b].relied & slice[s].buffers[b].line = probe_line)
-        "line given up after a younger epoch relied on it";
-    end;
-  end;
-  if probe_for_other then
-    owner[probe_line] := owner_other;
-  else
-    owner[probe_line] := owner_none;
-  end;
-  undefine owner_way[probe_line];
-  response := false;
-  probe_credit := true;
-  undefine probe_line;
-  undefine probe_for_other;
 end;
 
 -- properties
@@ -823,10 +948,17 @@ end;
 invariant "epoch count matches waiting entries"
   forall e: epoch_t do count[e] = waiting(e) end;
 
+invariant "a lane's credits and unanswered probes stay within its count"
+  forall k: lane_t do l2_lane[k].credits + lane[k].probes <= CREDITS end;
+
+invariant "no line is given to another agent while the unit owns it"
+  forall l: line_t do unit_owns(l) -> owner[l] = owner_core end;
+
 liveness "every closed epoch retires and every store is written"
   (forall s: slice_t do
      slice[s].inputs = 0 & slice[s].ports = 0 & slice[s].downs = 0
      & forall b: buffer_t do !slice[s].buffers[b].valid end
    end)
   & (forall i: entry_t do !entry[i].valid end)
+  & (forall k: lane_t do lane[k].probes = 0 end)
   & (forall e: epoch_t do in_flight[e] -> e = current end);

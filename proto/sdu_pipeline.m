@@ -5,8 +5,10 @@ const
   RESERVE: 1;
   BUFFERS: 3;
   SQ: 3;
-  STORES: 4;
+  STORES: 3;
   FENCES: 2;
+  LANES: 2;
+  CREDITS: 2;
 
 type
   line_t: 0..LINES-1;
@@ -15,6 +17,10 @@ type
   buffer_t: 0..BUFFERS-1;
   sq_t: 0..SQ-1;
   seq_t: 0..STORES;
+  lane_t: 0..LANES-1;
+  credit_t: 0..CREDITS;
+  slot_t: 0..CREDITS-1;
+  queue_t: 0..CREDITS-2;
 
   store_in_t: 0..LINES+1;
   ack_in_t: 0..ENTRIES;
@@ -48,7 +54,7 @@ type
     epoch: epoch_t;
     buffer: buffer_t;
     owned: boolean;
-    held: boolean;
+    held: array [lane_t] of boolean;
     sent: boolean;
   end;
 
@@ -72,6 +78,22 @@ type
     drained: array [epoch_t] of boolean;
   end;
 
+  -- probes that wait behind the held one, oldest first; line is the held
+  -- probe's, kept for the response check only
+  lane_state_t: record
+    held: boolean;
+    line: line_t;
+    queue: array [queue_t] of line_t;
+    queued: 0..CREDITS-1;
+  end;
+
+  -- the l2's probes on a lane that have no response yet, oldest first
+  l2_lane_t: record
+    credits: credit_t;
+    sent: array [slot_t] of line_t;
+    sents: credit_t;
+  end;
+
 var
   buffer: array [buffer_t] of buffer_state_t;
   sq: array [sq_t] of sq_state_t;
@@ -86,7 +108,7 @@ var
   token: array [epoch_t] of boolean;
   drained: array [epoch_t] of boolean;
   to_slice: to_slice_t;
-  response: boolean;
+  lane: array [lane_t] of lane_state_t;
 
   current: epoch_t;
   oldest: epoch_t;
@@ -96,8 +118,7 @@ var
   next_seq: array [line_t] of seq_t;
   written_seq: array [line_t] of seq_t;
   l2_owned: array [line_t] of boolean;
-  probing: boolean;
-  probe_line: line_t;
+  l2_lane: array [lane_t] of l2_lane_t;
 
 function next_epoch(e: epoch_t): epoch_t;
 begin
@@ -130,6 +151,61 @@ begin
     end;
   end;
   return false;
+end;
+
+function probe_sent(l: line_t): boolean;
+begin
+  for k: lane_t do
+    for j: slot_t do
+      if j < l2_lane[k].sents & l2_lane[k].sent[j] = l then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the tracker holds the line, or the slice does and no revoke is on its way
+function unit_owns(l: line_t): boolean;
+begin
+  for i: entry_t do
+    if entry[i].valid & entry[i].line = l & entry[i].owned then
+      return true;
+    end;
+  end;
+  for b: buffer_t do
+    if buffer[b].valid & buffer[b].line = l & buffer[b].owned & !to_slice.revoke[b] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function tracker_owns(t: array [entry_t] of entry_state_t; b: buffer_t): boolean;
+begin
+  for i: entry_t do
+    if t[i].valid & t[i].buffer = b then
+      return t[i].owned;
+    end;
+  end;
+  return false;
+end;
+
+-- the l2 takes a response with its credit at the end of the cycle
+procedure l2_takes_response(k: lane_t; l: line_t);
+begin
+  assert l2_lane[k].sents > 0 "response without a probe";
+  assert l2_lane[k].sent[0] = l "response to a probe that is not the oldest of its lane";
+  assert l2_lane[k].credits < CREDITS "probe credit beyond the lane's count";
+  l2_lane[k].credits := l2_lane[k].credits + 1;
+  l2_owned[l] := false;
+  for j: 0..CREDITS-2 do
+    if j + 1 < l2_lane[k].sents then
+      l2_lane[k].sent[j] := l2_lane[k].sent[j + 1];
+    end;
+  end;
+  l2_lane[k].sents := l2_lane[k].sents - 1;
+  undefine l2_lane[k].sent[l2_lane[k].sents];
 end;
 
 procedure clear_buffer(var b: buffer_state_t);
@@ -181,7 +257,14 @@ begin
     to_slice.revoke[b] := false;
     to_slice.hold[b] := false;
   end;
-  response := false;
+  for k: lane_t do
+    undefine lane[k];
+    lane[k].held := false;
+    lane[k].queued := 0;
+    undefine l2_lane[k];
+    l2_lane[k].credits := CREDITS;
+    l2_lane[k].sents := 0;
+  end;
   current := 0;
   oldest := 0;
   stores_left := STORES;
@@ -191,15 +274,13 @@ begin
     written_seq[l] := 0;
     l2_owned[l] := false;
   end;
-  probing := false;
-  undefine probe_line;
 end;
 
 -- one rule is one clock cycle; the rule parameters are that cycle's inputs
 -- store_in: 0 none, 1..LINES a store to line store_in-1, LINES+1 a fence
 -- ack_in: 0 none, i+1 an acknowledgment of entry i
--- probe_in: 0 none, l+1 a probe of line l
-ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
+-- probe_in0, probe_in1: 0 none, l+1 a probe of line l on lane 0 or 1
+ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in0: probe_in_t; probe_in1: probe_in_t do
   rule "cycle"
     (store_in = 0
      | (store_in <= LINES & stores_left > 0 & !request.valid)
@@ -207,9 +288,9 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
         & !slice_released[next_epoch(current)] & !to_slice.released[next_epoch(current)]
         & !request.valid))
     & (ack_in = 0
-       | (entry[ack_in-1].valid & entry[ack_in-1].sent
-          & !(probing & probe_line = entry[ack_in-1].line)))
-    & (probe_in = 0 | (!probing & l2_owned[probe_in-1]))
+       | (entry[ack_in-1].valid & entry[ack_in-1].sent & !probe_sent(entry[ack_in-1].line)))
+    & (probe_in0 = 0 | (l2_lane[0].credits > 0 & l2_owned[probe_in0-1]))
+    & (probe_in1 = 0 | (l2_lane[1].credits > 0 & l2_owned[probe_in1-1]))
   ==>
   var
     -- tracker next state
@@ -217,7 +298,10 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
     n_count: array [epoch_t] of 0..ENTRIES;
     n_released: array [epoch_t] of boolean;
     n_to_slice: to_slice_t;
-    n_response: boolean;
+    probe_in: array [lane_t] of probe_in_t;
+    apply: array [lane_t] of probe_in_t;
+    answered: array [lane_t] of boolean;
+    answer: array [lane_t] of line_t;
     accept: boolean;
     free: 0..ENTRIES;
     found: boolean;
@@ -240,7 +324,6 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
     n_entry := entry;
     n_count := count;
     n_released := released;
-    n_response := false;
     for b: buffer_t do
       n_to_slice.grant[b] := false;
       n_to_slice.revoke[b] := false;
@@ -275,35 +358,84 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
       l2_owned[n_entry[ack_in-1].line] := true;
     end;
 
-    -- probe, after the acknowledgment of the same cycle
-    if probe_in > 0 then
-      probing := true;
-      probe_line := probe_in - 1;
-      for i: entry_t do
-        if n_entry[i].valid & n_entry[i].line = probe_in - 1 & n_entry[i].owned then
-          if released[n_entry[i].epoch] then
-            n_entry[i].held := true;
-            n_to_slice.hold[n_entry[i].buffer] := true;
-          else
-            n_entry[i].owned := false;
-            n_entry[i].sent := true;
-            if ack_in = i + 1 then
-              n_count[n_entry[i].epoch] := n_count[n_entry[i].epoch] + 1;
+    -- a held probe is answered in the cycle in which done frees its last entry,
+    -- and its lane applies no other probe in that cycle
+    for k: lane_t do
+      answered[k] := lane[k].held
+        & !exists i: entry_t do n_entry[i].valid & n_entry[i].held[k] end;
+      if answered[k] then
+        answer[k] := lane[k].line;
+      else
+        undefine answer[k];
+      end;
+    end;
+
+    -- each lane applies its oldest waiting probe, else the arriving one
+    probe_in[0] := probe_in0;
+    probe_in[1] := probe_in1;
+    for k: lane_t do
+      apply[k] := 0;
+      if probe_in[k] > 0 then
+        assert (lane[k].held ? 1 : 0) + lane[k].queued < CREDITS "probe without a credit";
+      end;
+      if !lane[k].held & lane[k].queued > 0 then
+        apply[k] := lane[k].queue[0] + 1;
+        for j: queue_t do
+          if j + 1 < lane[k].queued then
+            lane[k].queue[j] := lane[k].queue[j + 1];
+          end;
+        end;
+        lane[k].queued := lane[k].queued - 1;
+        undefine lane[k].queue[lane[k].queued];
+      elsif !lane[k].held & probe_in[k] > 0 then
+        apply[k] := probe_in[k];
+        probe_in[k] := 0;
+      end;
+      if probe_in[k] > 0 then
+        assert lane[k].queued < CREDITS - 1 "probe queue overflow";
+        lane[k].queue[lane[k].queued] := probe_in[k] - 1;
+        lane[k].queued := lane[k].queued + 1;
+      end;
+    end;
+
+    -- probes of both lanes, after the acknowledgment of the same cycle
+    for k: lane_t do
+      if apply[k] > 0 then
+        for i: entry_t do
+          if n_entry[i].valid & n_entry[i].line = apply[k] - 1 & n_entry[i].owned then
+            if released[n_entry[i].epoch] then
+              n_entry[i].held[k] := true;
+              n_to_slice.hold[n_entry[i].buffer] := true;
             else
+              n_entry[i].owned := false;
+              n_entry[i].sent := true;
               n_count[n_entry[i].epoch] := n_count[n_entry[i].epoch] + 1;
-              n_to_slice.revoke[n_entry[i].buffer] := true;
+              if ack_in != i + 1 then
+                n_to_slice.revoke[n_entry[i].buffer] := true;
+              end;
             end;
           end;
         end;
+        if exists i: entry_t do n_entry[i].valid & n_entry[i].held[k] end then
+          lane[k].held := true;
+          lane[k].line := apply[k] - 1;
+        else
+          assert !answered[k] "two responses of a lane in one cycle";
+          answered[k] := true;
+          answer[k] := apply[k] - 1;
+        end;
+      end;
+    end;
+    for k: lane_t do
+      if answered[k] & apply[k] = 0 then
+        lane[k].held := false;
+        undefine lane[k].line;
       end;
     end;
     for i: entry_t do
       if ack_in = i + 1 & n_entry[i].owned then
         n_to_slice.grant[n_entry[i].buffer] := true;
       end;
-    end;
-    if probing & !exists i: entry_t do n_entry[i].valid & n_entry[i].held end then
-      n_response := true;
     end;
 
     -- close tokens, then the request
@@ -331,7 +463,9 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
             n_entry[i].epoch := request.epoch;
             n_entry[i].buffer := request.buffer;
             n_entry[i].owned := false;
-            n_entry[i].held := false;
+            for k: lane_t do
+              n_entry[i].held[k] := false;
+            end;
             n_entry[i].sent := true;
             n_count[request.epoch] := n_count[request.epoch] + 1;
           end;
@@ -391,6 +525,7 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
     -- second beat, then free and done
     for b: buffer_t do
       if buffer[b].valid & buffer[b].beat = 2 then
+        assert owned_now[b] & tracker_owns(n_entry, b) "bank write of a line the unit does not own";
         assert l2_owned[buffer[b].line] "bank write without ownership";
         assert !exists i: sq_t do sq[i].valid & sq[i].buffer = b end "store left behind a written buffer";
         clear_buffer(n_buffer[b]);
@@ -444,6 +579,7 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
     end;
     for b: buffer_t do
       if buffer[b].valid & buffer[b].beat = 1 then
+        assert owned_now[b] & tracker_owns(n_entry, b) "bank write of a line the unit does not own";
         assert l2_owned[buffer[b].line] "bank write without ownership";
         n_buffer[b].beat := 2;
       end;
@@ -549,18 +685,29 @@ ruleset store_in: store_in_t; ack_in: ack_in_t; probe_in: probe_in_t do
     -- the released mask is applied after this cycle's revoke
     slice_released := to_slice.released;
 
-    -- probe response
-    if n_response then
-      l2_owned[probe_line] := false;
-      probing := false;
-      undefine probe_line;
+    -- the l2 records this cycle's probes
+    if probe_in0 > 0 then
+      l2_lane[0].credits := l2_lane[0].credits - 1;
+      l2_lane[0].sent[l2_lane[0].sents] := probe_in0 - 1;
+      l2_lane[0].sents := l2_lane[0].sents + 1;
+    end;
+    if probe_in1 > 0 then
+      l2_lane[1].credits := l2_lane[1].credits - 1;
+      l2_lane[1].sent[l2_lane[1].sents] := probe_in1 - 1;
+      l2_lane[1].sents := l2_lane[1].sents + 1;
+    end;
+
+    -- probe responses with their credits
+    for k: lane_t do
+      if answered[k] then
+        l2_takes_response(k, answer[k]);
+      end;
     end;
 
     entry := n_entry;
     count := n_count;
     released := n_released;
     to_slice := n_to_slice;
-    response := n_response;
     buffer := n_buffer;
     sq := n_sq;
     request := n_request;
@@ -576,6 +723,7 @@ liveness "every closed epoch retires and every store is written"
   & (forall i: sq_t do !sq[i].valid end)
   & (forall i: entry_t do !entry[i].valid end)
   & !request.valid
+  & (forall k: lane_t do !lane[k].held & lane[k].queued = 0 end)
   & (forall e: epoch_t do in_flight[e] -> e = current end);
 
 invariant "a queued store sees the owned bit of its buffer"
@@ -587,3 +735,11 @@ invariant "slice and tracker agree on ownership once the register stage is appli
     -> entry[i].owned = ((buffer[entry[i].buffer].owned & !to_slice.revoke[entry[i].buffer])
                          | to_slice.grant[entry[i].buffer])
   end;
+
+invariant "a lane's credits and unanswered probes stay within its count"
+  forall k: lane_t do
+    l2_lane[k].credits + (lane[k].held ? 1 : 0) + lane[k].queued <= CREDITS
+  end;
+
+invariant "no line is given to another agent while the unit owns it"
+  forall l: line_t do unit_owns(l) -> l2_owned[l] end;
