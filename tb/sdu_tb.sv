@@ -209,6 +209,12 @@ module sdu_tb;
   int trigger_hold;
   int trigger_store_count;
 
+  // bank outputs that a reset leaves, judged up to each bank's first beat after it
+  bit bank_fresh [4];
+  bit reset_image_valid;
+  int reset_image_bank;
+  logic [328:0] reset_image;
+
   // The design's assertions stay off until the first reset has acted, because
   // netlist and random-start runs begin with every register at a random value.
   initial begin
@@ -267,6 +273,10 @@ module sdu_tb;
     trigger_probe_lane = 0;
     trigger_hold = 0;
     trigger_store_count = 0;
+    bank_fresh = '{0, 0, 0, 0};
+    reset_image_valid = 0;
+    reset_image_bank = 0;
+    reset_image = '0;
     traffic_fence = 40;
     traffic_zero = 20;
     traffic_fresh = 100;
@@ -356,6 +366,7 @@ module sdu_tb;
                            bank_half[k], bank_data[k], bank_be[k], bank_par[k]);
         end
       end
+      check_reset_outputs();
       if (trigger_armed && reference.watch_cycle == cycle) begin
         on_trigger();
       end
@@ -443,6 +454,35 @@ module sdu_tb;
       if (cmt_sdu_ready || l2_sdu_ready || cmt_credit != 0 || l2_req_valid != 0 || l2_prs_valid != 0 || l2_prb_credit != 0) begin
         sdu_tb_log::error($sformatf("activity during core reset: cmt_sdu_ready %b l2_sdu_ready %b cmt_credit %b l2_req_valid %b l2_prs_valid %b l2_prb_credit %b",
                                     cmt_sdu_ready, l2_sdu_ready, cmt_credit, l2_req_valid, l2_prs_valid, l2_prb_credit));
+      end
+    end
+  endfunction
+
+  // Every bank port shows one state from the end of each reset to its first beat after it, whatever it
+  // carried before, so an output register that the reset misses shows in a two-valued run as well.
+  function automatic void check_reset_outputs();
+    logic [328:0] image;
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        bank_fresh[k] = bank_fresh[k] || reset_cycles >= RESET_GRACE;
+        continue;
+      end
+      if (!bank_fresh[k] || !first_reset_done) begin
+        continue;
+      end
+      if (bank_valid[k]) begin
+        bank_fresh[k] = 0;
+        continue;
+      end
+      image = {bank_set[k], bank_way[k], bank_half[k], bank_data[k], bank_be[k], bank_par[k]};
+      if (!reset_image_valid) begin
+        reset_image = image;
+        reset_image_bank = k;
+        reset_image_valid = 1;
+      end else if (image !== reset_image) begin
+        sdu_tb_log::error($sformatf("bank%0d outputs after a reset differ from the reset state that bank%0d showed: set %0d way %0d half %0d enables %h parity %h",
+                                    k, reset_image_bank, bank_set[k], bank_way[k], bank_half[k], bank_be[k], bank_par[k]));
+        bank_fresh[k] = 0;
       end
     end
   endfunction
@@ -1028,15 +1068,17 @@ module sdu_tb;
   endtask
 
   // the line is owned while its bank holds ready low, so a probe of it waits for its write and a store to it
-  // takes a new buffer and a new request; lanes is a mask of the probe lanes that probe it in one cycle
-  task automatic probe_held_line(input bit [39:0] line, input int entry, input bit [1:0] lanes);
+  // takes a new buffer and a new request; lanes is a mask of the probe lanes that probe it in one cycle. With
+  // no entry free the new request can only follow the write.
+  task automatic probe_held_line(input bit [39:0] line, input int entry, input bit [1:0] lanes, input bit room = 1);
     longint start;
+    longint requests;
     int slice;
     slice = int'(line[1:0]);
     banks[slice].hold_low = 1;
     l2.release_line(line);
     start = cycle;
-    while (!directory.core_owns(line)) begin
+    while (!directory.core_owns(line) || l2.find_request(line) >= 0) begin
       tick(start, 200, "ownership of the line");
     end
     wait_cycles(10);
@@ -1052,16 +1094,24 @@ module sdu_tb;
                                     entry, lane));
       end
     end
+    requests = l2.line_requests[line];
     store(line, 1, 8'hff, 0);
     start = cycle;
-    while (l2.line_requests[line] < 2) begin
+    while (room ? l2.line_requests[line] < requests + 1 : core.queue.size() != 0) begin
       tick(start, 200, $sformatf("a new request from a store to a line with a held probe, entry %0d", entry));
+    end
+    if (!room) begin
+      wait_cycles(20);
     end
     banks[slice].hold_low = 0;
     start = cycle;
     while (core.queue.size() != 0 || reference.pending_count(line) != 0 || l2.find_request(line) >= 0
            || l2.probes_outstanding() != 0) begin
       tick(start, 2000, "the writes of the probed line");
+    end
+    if (l2.line_requests[line] != requests + 1) begin
+      sdu_tb_log::error($sformatf("entry %0d: a store to a line with a held probe made %0d requests, expected one for a new buffer",
+                                  entry, l2.line_requests[line] - requests));
     end
     wait_cycles(10);
   endtask
@@ -1145,6 +1195,239 @@ module sdu_tb;
       end
       wait_idle();
     end
+  endtask
+
+  // every pending-line entry takes a line of one of the given slices, whose ack the L2 keeps back
+  task automatic fill_entries(input bit [3:0] slices, output bit [39:0] by_entry [PENDING_ENTRIES]);
+    bit [39:0] lines [$];
+    bit taken [PENDING_ENTRIES];
+    int slice;
+    longint start;
+    slice = 0;
+    foreach (taken[entry]) begin
+      taken[entry] = 0;
+    end
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      while (!slices[slice % 4]) begin
+        slice++;
+      end
+      lines.push_back(fresh_line(slice % 4));
+      slice++;
+      l2.hold(lines[i]);
+      store(lines[i], 0, 8'hff, 0);
+    end
+    start = cycle;
+    foreach (lines[i]) begin
+      while (l2.find_request(lines[i]) < 0) begin
+        tick(start, 2000, "a request in every pending-line entry");
+      end
+      by_entry[l2.request_entry[lines[i]]] = lines[i];
+      taken[l2.request_entry[lines[i]]] = 1;
+    end
+    foreach (taken[entry]) begin
+      if (!taken[entry]) begin
+        sdu_tb_log::error($sformatf("40 requests left pending-line entry %0d free", entry));
+        finish_fail();
+      end
+    end
+  endtask
+
+  // held lines get their acks and their writes, which free their entries
+  task automatic free_entries(input bit [39:0] lines [$]);
+    longint start;
+    foreach (lines[i]) begin
+      l2.release_line(lines[i]);
+    end
+    start = cycle;
+    foreach (lines[i]) begin
+      while (reference.pending_count(lines[i]) != 0) begin
+        tick(start, 2000, "the writes that free pending-line entries");
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // The line with every address bit set, in slice 3, or with every bit clear, in slice 0, held by a probe on
+  // each lane in every pending-line entry in turn. Lines of the other slices that wait for their ack hold all
+  // other entries.
+  task automatic case_pattern_probes(bit ones);
+    bit [39:0] line;
+    bit [39:0] by_entry [PENDING_ENTRIES];
+    bit [39:0] freed [$];
+    int slice;
+    int entry;
+    line = ones ? 40'hff_ffff_ffff : 40'h0;
+    slice = int'(line[1:0]);
+    if (ones) begin
+      step($sformatf("a probe held on the line with every address bit set in every pending-line entry, probe lanes %b",
+                     entry_probe_lanes(2)));
+    end else begin
+      step($sformatf("a probe held on the line with every address bit clear in every pending-line entry, probe lanes %b",
+                     entry_probe_lanes(2)));
+    end
+    fill_entries(4'b1111 & ~(4'b0001 << slice), by_entry);
+    for (int target = 0; target < PENDING_ENTRIES; target++) begin
+      freed = {by_entry[target]};
+      free_entries(freed);
+      request_alone(line, $sformatf("the request of %s with only entry %0d free", sdu_tb_reference::line_text(line), target),
+                    entry);
+      if (entry != target) begin
+        sdu_tb_log::error($sformatf("%s took pending-line entry %0d with only entry %0d free",
+                                    sdu_tb_reference::line_text(line), entry, target));
+      end
+      probe_held_line(line, entry, entry_probe_lanes(2), 0);
+      by_entry[target] = fresh_line((slice + 1 + target % 3) % 4);
+      request_alone(by_entry[target], $sformatf("the request of a line for entry %0d", target), entry);
+    end
+    freed.delete();
+    foreach (by_entry[i]) begin
+      freed.push_back(by_entry[i]);
+    end
+    free_entries(freed);
+    wait_idle();
+  endtask
+
+  // Every line buffer of one slice holds an owned line of a released epoch that its bank keeps unwritten, and a
+  // probe on each lane holds one of them. Every other buffer must still merge a store to its line, and each
+  // probed one must send its store to a new buffer with a new request. Each lane probes the lowest entry of the
+  // block that no probe on that lane has held yet.
+  task automatic hold_one_buffer(input int slice, input int first, input int last, inout bit covered [PENDING_ENTRIES][2]);
+    bit [39:0] lines [LB_ENTRIES];
+    longint requests [LB_ENTRIES];
+    int probed [2];
+    int entry;
+    longint expected;
+    longint start;
+    banks[slice].hold_low = 1;
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      lines[i] = fresh_line(slice);
+      store(lines[i], 0, 8'hff, 0);
+    end
+    start = cycle;
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      while (!directory.core_owns(lines[i])) begin
+        tick(start, 2000, "ownership of every line of the slice");
+      end
+    end
+
+    // buffer i holds line i
+    probed = '{-1, -1};
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      for (int i = 0; i < LB_ENTRIES; i++) begin
+        entry = l2.request_entry[lines[i]];
+        if (i != probed[0] && entry >= first && entry <= last && !covered[entry][lane]
+            && (probed[lane] < 0 || entry < l2.request_entry[lines[probed[lane]]])) begin
+          probed[lane] = i;
+        end
+      end
+      if (probed[lane] < 0) begin
+        probed[lane] = lane == 0 ? 0 : (probed[0] + 1) % LB_ENTRIES;
+      end
+      covered[l2.request_entry[lines[probed[lane]]]][lane] = 1;
+    end
+    step($sformatf("every buffer of slice %0d owned and unwritten, probes held on buffer %0d in entry %0d and buffer %0d in entry %0d",
+                   slice, probed[0], l2.request_entry[lines[probed[0]]], probed[1],
+                   probed[1] < 0 ? -1 : l2.request_entry[lines[probed[1]]]));
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      requests[i] = l2.line_requests[lines[i]];
+    end
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      l2.schedule_probe(lines[probed[lane]], cycle + 1, 1, lane);
+    end
+    wait_cycles(20);
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      if (!l2.probe_outstanding_on(lane, lines[probed[lane]])) begin
+        sdu_tb_log::error($sformatf("the probe on lane %0d of the owned line in buffer %0d of slice %0d was answered before its write",
+                                    lane, probed[lane], slice));
+      end
+    end
+
+    // the probed lines last, as their stores wait for a free buffer
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      if (i != probed[0] && i != probed[1]) begin
+        store(lines[i], 1, 8'hff, 0);
+      end
+    end
+    for (int lane = 0; lane < probe_lanes; lane++) begin
+      store(lines[probed[lane]], 1, 8'hff, 0);
+    end
+    start = cycle;
+    while (core.queue.size() != 0 && cycle - start < 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    if (core.queue.size() != 0) begin
+      sdu_tb_log::error($sformatf("with probes held on buffers %0d and %0d of slice %0d, stores to its other owned lines found no buffer to merge into",
+                                  probed[0], probed[1], slice));
+    end
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      if (i != probed[0] && i != probed[1] && l2.line_requests[lines[i]] != requests[i]) begin
+        sdu_tb_log::error($sformatf("with probes held on buffers %0d and %0d of slice %0d, a store to the line in buffer %0d was requested again",
+                                    probed[0], probed[1], slice, i));
+      end
+    end
+    banks[slice].hold_low = 0;
+    start = cycle;
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      while (reference.pending_count(lines[i]) != 0 || l2.probes_outstanding() != 0) begin
+        tick(start, 3000, "the writes of the slice's lines");
+      end
+    end
+    for (int i = 0; i < LB_ENTRIES; i++) begin
+      expected = requests[i] + ((i == probed[0] || i == probed[1]) ? 1 : 0);
+      if (l2.line_requests[lines[i]] != expected) begin
+        sdu_tb_log::error($sformatf("the line in buffer %0d of slice %0d made %0d requests after the probes of buffers %0d and %0d, expected %0d",
+                                    i, slice, l2.line_requests[lines[i]] - requests[i], probed[0], probed[1], expected - requests[i]));
+      end
+    end
+    start = cycle;
+    while (core.queue.size() != 0 || l2.requests.size() != PENDING_ENTRIES - LB_ENTRIES) begin
+      tick(start, 2000, "the requests of the slice's lines");
+    end
+    wait_cycles(10);
+  endtask
+
+  // Lines of two other slices that wait for their ack keep eight entries, so the slice's 32 lines take the rest:
+  // block 0 keeps entries 32 to 39 and probes entries 0 to 31, block 1 keeps entries 0 to 7 and probes 32 to 39.
+  task automatic case_hold_one_buffer(int block);
+    bit [39:0] by_entry [PENDING_ENTRIES];
+    bit [39:0] freed [$];
+    bit [39:0] kept [$];
+    bit covered [PENDING_ENTRIES][2];
+    bit done;
+    int first;
+    int last;
+    int round;
+    first = block == 0 ? 0 : LB_ENTRIES;
+    last = block == 0 ? LB_ENTRIES - 1 : PENDING_ENTRIES - 1;
+    foreach (covered[entry, lane]) begin
+      covered[entry][lane] = 0;
+    end
+    fill_entries(block == 0 ? 4'b1100 : 4'b0011, by_entry);
+    foreach (by_entry[entry]) begin
+      if ((block == 0 && entry < LB_ENTRIES) || (block == 1 && entry >= PENDING_ENTRIES - LB_ENTRIES)) begin
+        freed.push_back(by_entry[entry]);
+      end else begin
+        kept.push_back(by_entry[entry]);
+      end
+    end
+    free_entries(freed);
+    round = 0;
+    do begin
+      hold_one_buffer((block == 0 ? 0 : 2) + round % 2, first, last, covered);
+      round++;
+      done = 1;
+      for (int entry = first; entry <= last; entry++) begin
+        for (int lane = 0; lane < probe_lanes; lane++) begin
+          done = done && covered[entry][lane];
+        end
+      end
+    end while (!done && round < 2 * LB_ENTRIES);
+    if (!done) begin
+      sdu_tb_log::error($sformatf("block %0d: probes held in only part of pending-line entries %0d to %0d", block, first, last));
+    end
+    free_entries(kept);
+    wait_idle();
   endtask
 
   // the sustained workload and the new-line run
@@ -1447,6 +1730,15 @@ module sdu_tb;
       set_limit(REG_LIMIT_PENDING, values[i], 0);
       set_limit(REG_LIMIT_SQ, values[i], 0);
     end
+
+    // every value of each field, odd ones with every bit above the field set
+    for (int field = 0; field < 3; field++) begin
+      int width;
+      width = field == 0 ? 4 : field == 1 ? 6 : 7;
+      for (int value = 0; value < (1 << width); value++) begin
+        set_limit(12'(4 * field), 32'(value) | (value % 2 == 1 ? 32'hffff_ffff << width : 32'h0), 0);
+      end
+    end
     expect_slave_error(1, REG_STATUS, 32'h0, 0, "status is read only");
     restore_limits();
 
@@ -1519,6 +1811,10 @@ module sdu_tb;
       case_entry_probes(pass);
     end
     case_one_free_bank();
+    case_pattern_probes(1);
+    case_pattern_probes(0);
+    case_hold_one_buffer(0);
+    case_hold_one_buffer(1);
 
     // a full store queue
     step("full store queue");
@@ -2088,6 +2384,26 @@ module sdu_tb;
     wait_cycles(LIMIT_DELIVERY);
     expect_epoch_limit(LIMIT_EPOCHS_MAX, "default epoch limit after the APB reset");
     expect_sq_limit(20, 20, "default store-queue limit after the APB reset");
+
+    // the defaults wait in the pclk domain until presetn rises, so each limit keeps acting exactly meanwhile
+    step("APB reset alone: the clk domain keeps its limits while presetn is low");
+    set_limit(REG_LIMIT_EPOCHS, 32'd3, 0);
+    set_limit(REG_LIMIT_PENDING, 32'd5, 0);
+    set_limit(REG_LIMIT_SQ, 32'd4);
+    apb_reset_assert();
+    wait_cycles(LIMIT_DELIVERY);
+    expect_sq_limit(4, 12, "store-queue limit 4 while presetn is low");
+    expect_pending_limit(5, 12, "pending limit 5 while presetn is low");
+    expect_epoch_limit(3, "epoch limit 3 while presetn is low");
+    apb_reset_release();
+    u_apb.access(0, REG_LIMIT_SQ, '0, value, error, waits, abandoned);
+    if (error || abandoned || value != LIMIT_SQ_MAX) begin
+      sdu_tb_log::error($sformatf("first access after a long APB reset: LIMIT_SQ reads 0x%08h, pslverr %b, expected the default",
+                                  value, error));
+    end
+    wait_cycles(LIMIT_DELIVERY);
+    expect_sq_limit(20, 20, "default store-queue limit after a long APB reset");
+    expect_epoch_limit(LIMIT_EPOCHS_MAX, "default epoch limit after a long APB reset");
     finish_run();
   endtask
 
@@ -2294,6 +2610,106 @@ module sdu_tb;
                                     sdu_tb_reference::line_text(acked[i])));
       end
     end
+  endtask
+
+  // an ack and a probe of a line in one cycle, whose entry's epoch is not released: the entry stays unowned and
+  // sends its request again, once
+  task automatic ack_meets_probe(input bit [39:0] line, input int entry, input int lane);
+    longint start;
+    longint requests;
+    longint at;
+
+    // nothing else about: no probe queued, the line back from the other core and a way free for it
+    start = cycle;
+    while (l2.probe_queue.size() != 0 || l2.probes_outstanding() != 0
+           || directory.owner_of(line) == sdu_tb_directory::OTHER
+           || (!directory.core_owns(line) && directory.free_way(line) < 0)) begin
+      if (l2.probe_queue.size() == 0 && directory.owner_of(line) == sdu_tb_directory::NONE
+          && directory.free_way(line) < 0) begin
+        l2.evict_for(line);
+      end
+      tick(start, 1000, $sformatf("a quiet port and a way for the line of entry %0d", entry));
+    end
+    requests = l2.line_requests[line];
+    at = cycle + 4;
+    l2.release_line(line, at);
+    l2.schedule_probe(line, at, 1, lane);
+    while (cycle <= at) begin
+      @(posedge clk);
+    end
+    l2.hold(line);
+    wait_cycles(4);
+    if (!l2.last_ack_cycle.exists(line) || l2.last_ack_cycle[line] != at || !l2.last_probe_cycle[lane].exists(line)
+        || l2.last_probe_cycle[lane][line] != at) begin
+      sdu_tb_log::error($sformatf("entry %0d: the ack and the lane %0d probe of %s did not leave in cycle %0d together",
+                                  entry, lane, sdu_tb_reference::line_text(line), at));
+      return;
+    end
+    start = cycle;
+    while (l2.line_requests[line] == requests && cycle - start < 60) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    if (l2.line_requests[line] != requests + 1) begin
+      sdu_tb_log::error($sformatf("ack and lane %0d probe of unreleased entry %0d in one cycle: %s was requested %0d times more, expected once",
+                                  lane, entry, sdu_tb_reference::line_text(line), l2.line_requests[line] - requests));
+    end
+  endtask
+
+  // Every entry holds a line of the released epoch whose ack the L2 keeps back, and a fence opens the next epoch.
+  // An entry freed in a full bank becomes its candidate, and with four more entries of the bank free for the
+  // reserve a line of the new epoch alone takes it. Each later line takes the lowest entry then free in the
+  // bank, as one more entry of it is freed each time. Each entry that a line takes then meets an ack and a probe
+  // in one cycle on each lane.
+  task automatic case_unreleased_ack_probe(input int bank, input int first, input int tests,
+                                           inout bit covered [PENDING_ENTRIES][2]);
+    bit [39:0] by_entry [PENDING_ENTRIES];
+    bit [39:0] freed [$];
+    bit [39:0] lines [$];
+    int pool [$];
+    int entry;
+    longint start;
+    step($sformatf("ack and probe of one entry in one cycle, epoch not released, bank %0d from entry %0d", bank, first));
+    fill_entries(4'b1111, by_entry);
+    fence_only();
+    for (int index = 0; index < 10; index++) begin
+      if (index != first) begin
+        pool.push_back(10 * bank + index);
+      end
+    end
+    freed = {by_entry[10 * bank + first]};
+    free_entries(freed);
+    freed.delete();
+    for (int i = 0; i < 4; i++) begin
+      freed.push_back(by_entry[pool.pop_front()]);
+    end
+    free_entries(freed);
+    for (int test = 0; test < tests; test++) begin
+      if (test > 0) begin
+        freed = {by_entry[pool.pop_front()]};
+        free_entries(freed);
+      end
+      lines.push_back(fresh_line(test % 4));
+      l2.hold(lines[test]);
+      store(lines[test], 0, 8'hff, 0);
+      start = cycle;
+      while (l2.find_request(lines[test]) < 0) begin
+        tick(start, 500, "the request of the line of the new epoch");
+      end
+      entry = l2.request_entry[lines[test]];
+      sdu_tb_log::note($sformatf("line %0d of the new epoch in entry %0d", test, entry));
+      for (int lane = 0; lane < probe_lanes; lane++) begin
+        ack_meets_probe(lines[test], entry, lane);
+        covered[entry][lane] = 1;
+      end
+    end
+    foreach (lines[i]) begin
+      l2.release_line(lines[i]);
+    end
+    foreach (by_entry[i]) begin
+      l2.release_line(by_entry[i]);
+    end
+    wait_idle();
   endtask
 
   // buffer n is reached with n others taken, then filled with all eight words
@@ -2579,7 +2995,11 @@ module sdu_tb;
   endtask
 
   task automatic test_hazards();
-    watchdog = 80000;
+    bit covered [PENDING_ENTRIES][2];
+    watchdog = 120000;
+    foreach (covered[entry, lane]) begin
+      covered[entry][lane] = 0;
+    end
     power_on();
     quiet_models();
     l2.latency_min = 3;
@@ -2599,6 +3019,19 @@ module sdu_tb;
     for (int mode = 0; mode < (probe_lanes > 1 ? 4 : 1); mode++) begin
       for (int variant = 0; variant < 3; variant++) begin
         case_two_acks_and_probe(variant, mode);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      case_unreleased_ack_probe(bank, 9, 6, covered);
+      for (int first = 8; first >= 5; first--) begin
+        case_unreleased_ack_probe(bank, first, 1, covered);
+      end
+    end
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      for (int lane = 0; lane < probe_lanes; lane++) begin
+        if (!covered[entry][lane]) begin
+          sdu_tb_log::error($sformatf("no ack met a lane %0d probe in one cycle in unreleased entry %0d", lane, entry));
+        end
       end
     end
     case_every_buffer();
@@ -2965,6 +3398,148 @@ module sdu_tb;
     end
   endtask
 
+  // the entry numbers of a bank's requests in order, as text
+  function automatic string entry_list(int entries [$]);
+    string text;
+    text = "";
+    foreach (entries[i]) begin
+      if (i != 0) begin
+        text = {text, " "};
+      end
+      text = {text, $sformatf("%0d", entries[i])};
+    end
+    return text;
+  endfunction
+
+  // Each pending-line bank offers the waiting requests of the oldest epoch in rotating order, from the entry
+  // above the one that it sent last (specification, pending-line entries). While the L2 returns no request
+  // credit, new lines wait in the tracker, and one credit a cycle then lets them out. In a first round entry 9
+  // of each bank holds a line whose ack the L2 keeps back, so each bank's last request is below it. In the
+  // second round all 40 entries wait, and each bank must start above that request.
+  task automatic case_bank_rotation();
+    bit [39:0] lines [$];
+    bit [39:0] kept [$];
+    int last [4];
+    int above [$];
+    int rest [$];
+    int expected [$];
+    int spent;
+    longint start;
+    step("each pending-line bank sends the waiting requests of one epoch in rotating order");
+    wait_idle();
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      lines.push_back(fresh_line(i % 4));
+      l2.hold(lines[i]);
+      store(lines[i], 0, 8'hff, 0);
+    end
+    start = cycle;
+    foreach (lines[i]) begin
+      while (l2.find_request(lines[i]) < 0) begin
+        tick(start, 2000, "a request in every pending-line entry");
+      end
+    end
+    foreach (lines[i]) begin
+      if (l2.request_entry[lines[i]] % 10 == 9) begin
+        kept.push_back(lines[i]);
+      end else begin
+        l2.release_line(lines[i]);
+      end
+    end
+    if (kept.size() != 4) begin
+      sdu_tb_log::error($sformatf("40 requests took entry 9 of %0d pending-line banks, expected 4", kept.size()));
+    end
+    start = cycle;
+    while (reference.pending_total != kept.size()) begin
+      tick(start, 2000, "the writes of the lines outside entry 9");
+    end
+
+    // the unit spends its request credits and gets none back
+    l2.credit_gate = '{0, 0};
+    spent = l2.unit_credits[0] + l2.unit_credits[1];
+    lines.delete();
+    for (int i = 0; i < spent; i++) begin
+      lines.push_back(fresh_line(i % 4));
+      store(lines[i], 0, 8'hff, 0);
+    end
+    start = cycle;
+    while (l2.unit_credits[0] + l2.unit_credits[1] != 0 || reference.pending_total != kept.size()) begin
+      tick(start, 2000, "the lines that spend the request credits");
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        foreach (kept[i]) begin
+          l2.release_line(kept[i]);
+        end
+        start = cycle;
+        while (reference.pending_total != 0) begin
+          tick(start, 2000, "the writes of the lines in entry 9");
+        end
+        wait_cycles(10);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        l2.bank_log[bank].delete();
+      end
+      l2.bank_logging = 1;
+      lines.delete();
+      for (int i = 0; i < PENDING_ENTRIES - (round == 0 ? 4 : 0); i++) begin
+        lines.push_back(fresh_line(i % 4));
+        store(lines[i], 0, 8'hff, 0);
+      end
+      wait_sent();
+      wait_cycles(2 * ORDER_SETTLE_CYCLES);
+      l2.credit_gate[0] = lines.size();
+      start = cycle;
+      foreach (lines[i]) begin
+        while (!l2.request_entry.exists(lines[i])) begin
+          tick(start, 2000, "the requests of the waiting lines");
+        end
+      end
+      l2.bank_logging = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (round == 0) begin
+          if (l2.bank_log[bank].size() == 0) begin
+            sdu_tb_log::error($sformatf("pending-line bank %0d sent no request in the first round", bank));
+            last[bank] = 9;
+          end else begin
+            last[bank] = l2.bank_log[bank][$];
+          end
+          continue;
+        end
+        above.delete();
+        rest.delete();
+        for (int index = 0; index < 10; index++) begin
+          foreach (l2.bank_log[bank][i]) begin
+            if (l2.bank_log[bank][i] == index) begin
+              if (index > last[bank]) begin
+                above.push_back(index);
+              end else begin
+                rest.push_back(index);
+              end
+            end
+          end
+        end
+        expected = {above, rest};
+        if (above.size() == 0 || rest.size() == 0) begin
+          sdu_tb_log::error($sformatf("pending-line bank %0d: the second round has no waiting entry on both sides of entry %0d, its last request",
+                                      bank, last[bank]));
+        end else if (entry_list(l2.bank_log[bank]) != entry_list(expected)) begin
+          sdu_tb_log::error($sformatf("pending-line bank %0d sent its waiting entries in the order %s after entry %0d, expected %s",
+                                      bank, entry_list(l2.bank_log[bank]), last[bank], entry_list(expected)));
+        end else begin
+          sdu_tb_log::note($sformatf("pending-line bank %0d sent entries %s after entry %0d", bank,
+                                     entry_list(l2.bank_log[bank]), last[bank]));
+        end
+      end
+      start = cycle;
+      while (reference.pending_total != (round == 0 ? kept.size() : 0)) begin
+        tick(start, 2000, "the writes of the round's lines");
+      end
+    end
+    l2.credit_gate = '{-1, -1};
+    wait_idle();
+  endtask
+
   task automatic test_l2_order();
     longint low_wait;
     longint wrap_wait;
@@ -2997,6 +3572,7 @@ module sdu_tb;
     sdu_tb_log::note($sformatf("release wait %0d cycles with one credit per lane, %0d with fifteen",
                                low_wait, ample_wait));
     $display("FIGURE low_credit_release_delay_cycles %0d", low_wait - ample_wait);
+    case_bank_rotation();
     finish_run();
   endtask
 

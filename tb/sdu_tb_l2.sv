@@ -59,6 +59,9 @@ class sdu_tb_l2;
   bit [39:0] youngest_first_line;
   bit [39:0] probe_on_credit_line [2];
 
+  // request credits still allowed per lane, -1 for no bound
+  int credit_gate [2];
+
   // requests waiting for their ack
   request_t requests [$];
   bit outstanding [bit [8:0]];
@@ -110,6 +113,7 @@ class sdu_tb_l2;
   longint line_requests [bit [39:0]];
   longint last_ack_cycle [bit [39:0]];
   longint request_cycle [bit [39:0]];
+  int request_entry [bit [39:0]];
   bit [39:0] last_response_line;
   longint last_response_cycle;
   int last_response_pending;
@@ -118,6 +122,9 @@ class sdu_tb_l2;
   int line_responses [bit [39:0]];
   longint first_request_cycle;
   bit [39:0] first_request_line;
+  longint last_probe_cycle [2][bit [39:0]];
+  bit bank_logging;
+  int bank_log [4][$];
 
   bit [1:0] drive_req_credit;
   bit [1:0] drive_ack_valid;
@@ -172,6 +179,7 @@ class sdu_tb_l2;
     max_response_wait = 0;
     first_request_cycle = -1;
     first_request_line = '0;
+    bank_logging = 0;
     clear_counts();
     reset_state();
   endfunction
@@ -205,6 +213,7 @@ class sdu_tb_l2;
     awake_cycles = 0;
     awake_cycle = 0;
     in_reset = 1;
+    credit_gate = '{-1, -1};
     for (int lane = 0; lane < 2; lane++) begin
       probe_credit[lane] = 0;
       probe_sent[lane].delete();
@@ -388,6 +397,8 @@ class sdu_tb_l2;
       end
       if (request.id[5:0] >= 40) begin
         sdu_tb_log::error($sformatf("request identifier names entry %0d of 40", request.id[5:0]));
+      end else if (bank_logging) begin
+        bank_log[request.id[5:0] / 10].push_back(request.id[5:0] % 10);
       end
       if (!reference.has_pending_epoch(request.line, request.id[8:6])) begin
         sdu_tb_log::error($sformatf("request %0d.%0d for %s, which has no unwritten store of epoch %0d",
@@ -405,6 +416,7 @@ class sdu_tb_l2;
       requests.push_back(request);
       outstanding[request.id] = 1;
       request_cycle[request.line] = cycle;
+      request_entry[request.line] = int'(request.id[5:0]);
       if (trace) begin
         sdu_tb_log::note($sformatf("l2 request %0d.%0d lane %0d %s", request.id[8:6], request.id[5:0], lane,
                                    sdu_tb_reference::line_text(request.line)));
@@ -650,6 +662,9 @@ class sdu_tb_l2;
     // request credits
     for (int i = 0; i < 2; i++) begin
       give = 0;
+      if (credit_gate[i] == 0) begin
+        continue;
+      end
       if (sdu_ready_seen && initial_left[i] > 0) begin
         give = 1;
         initial_left[i]--;
@@ -661,6 +676,9 @@ class sdu_tb_l2;
         extra_credit[i]--;
       end
       if (give) begin
+        if (credit_gate[i] > 0) begin
+          credit_gate[i]--;
+        end
         drive_req_credit[i] = 1;
         unit_credits[i]++;
         if (unit_credits[i] > 15) begin
@@ -861,6 +879,7 @@ class sdu_tb_l2;
     drive_prb_valid[lane] = 1;
     drive_prb_line[40*lane +: 40] = probe.line;
     probe.sent = cycle;
+    last_probe_cycle[lane][probe.line] = cycle;
     probe.prompt = probe_sent[lane].size() == 0 && !directory.core_owns(probe.line);
     probe_credit[lane]--;
     probe_sent[lane].push_back(probe);
