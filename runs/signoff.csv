@@ -49,8 +49,11 @@ sdu_slice,synth_cells,22468
 sdu_slice,timed_endpoints,30885
 sdu_slice,wire_length_um,188024
 sdu_slice_900,bench_commit_stores_per_kcycle,2000
+sdu_slice_900,bench_full_l1d_commit_stores_per_kcycle,2000
+sdu_slice_900,bench_full_l1d_new_line_stores_per_kcycle,1688
+sdu_slice_900,bench_full_l1d_two_per_line_stores_per_kcycle,2000
 sdu_slice_900,bench_low_credit_release_delay_cycles,75
-sdu_slice_900,bench_new_line_stores_per_kcycle,1692
+sdu_slice_900,bench_new_line_stores_per_kcycle,1693
 sdu_slice_900,bench_release_latency_cycles,7
 sdu_slice_900,cell_area_um2,4800.65
 sdu_slice_900,core_area_um2,10487.1
@@ -82,22 +85,25 @@ sdu_top,synth_cells,7081
 sdu_top,timed_endpoints,17497
 sdu_top,wire_length_um,247392
 sdu_top_900,bench_commit_stores_per_kcycle,2000
+sdu_top_900,bench_full_l1d_commit_stores_per_kcycle,2000
+sdu_top_900,bench_full_l1d_new_line_stores_per_kcycle,1688
+sdu_top_900,bench_full_l1d_two_per_line_stores_per_kcycle,2000
 sdu_top_900,bench_low_credit_release_delay_cycles,75
-sdu_top_900,bench_new_line_stores_per_kcycle,1692
+sdu_top_900,bench_new_line_stores_per_kcycle,1693
 sdu_top_900,bench_release_latency_cycles,7
-sdu_top_900,cell_area_um2,2473.42
+sdu_top_900,cell_area_um2,2492.29
 sdu_top_900,core_area_um2,61524.4
 sdu_top_900,die_area_um2,62403.4
 sdu_top_900,excepted_endpoints,914
 sdu_top_900,exceptions,21
-sdu_top_900,hold_slack_ns,0.0073
+sdu_top_900,hold_slack_ns,0.008396
 sdu_top_900,max_delays_ns,11.111
 sdu_top_900,period_ns,1.111
-sdu_top_900,power_mw,76.1948
-sdu_top_900,setup_slack_ns,0.075669
-sdu_top_900,synth_cells,7015
-sdu_top_900,timed_endpoints,17497
-sdu_top_900,wire_length_um,247199
+sdu_top_900,power_mw,77.4873
+sdu_top_900,setup_slack_ns,0.07366
+sdu_top_900,synth_cells,7019
+sdu_top_900,timed_endpoints,17583
+sdu_top_900,wire_length_um,253925
 sdu_tracker,bench_commit_stores_per_kcycle,2000
 sdu_tracker,bench_low_credit_release_delay_cycles,75
 sdu_tracker,bench_new_line_stores_per_kcycle,1692
@@ -115,18 +121,21 @@ sdu_tracker,synth_cells,20689
 sdu_tracker,timed_endpoints,17219
 sdu_tracker,wire_length_um,176511
 sdu_tracker_900,bench_commit_stores_per_kcycle,2000
+sdu_tracker_900,bench_full_l1d_commit_stores_per_kcycle,2000
+sdu_tracker_900,bench_full_l1d_new_line_stores_per_kcycle,1688
+sdu_tracker_900,bench_full_l1d_two_per_line_stores_per_kcycle,2000
 sdu_tracker_900,bench_low_credit_release_delay_cycles,75
-sdu_tracker_900,bench_new_line_stores_per_kcycle,1692
+sdu_tracker_900,bench_new_line_stores_per_kcycle,1693
 sdu_tracker_900,bench_release_latency_cycles,7
-sdu_tracker_900,cell_area_um2,3899.95
+sdu_tracker_900,cell_area_um2,4722.8
 sdu_tracker_900,core_area_um2,6117.48
 sdu_tracker_900,die_area_um2,6117.48
 sdu_tracker_900,excepted_endpoints,0
 sdu_tracker_900,exceptions,4
-sdu_tracker_900,hold_slack_ns,0.005411
+sdu_tracker_900,hold_slack_ns,0.006042
 sdu_tracker_900,period_ns,1.111
-sdu_tracker_900,power_mw,3.70092
-sdu_tracker_900,setup_slack_ns,0.035785
-sdu_tracker_900,synth_cells,20187
-sdu_tracker_900,timed_endpoints,17219
-sdu_tracker_900,wire_length_um,174003
+sdu_tracker_900,power_mw,4.87573
+sdu_tracker_900,setup_slack_ns,0.028852
+sdu_tracker_900,synth_cells,26508
+sdu_tracker_900,timed_endpoints,18579
+sdu_tracker_900,wire_length_um,232170
