@@ -46,3 +46,5 @@ top-22,sdu_top,synthesis,routed,78.4,0.0,7.3,0.0,44.2,10,0,2338.3,grade-02.rst
 slice-14,sdu_slice,synthesis,routed with spares,50.2,0.0,6.8,0.0,,,0,4800.7,spares-01.rst
 tracker-11,sdu_tracker,synthesis,routed with spares,35.8,0.0,5.4,0.0,,,0,3899.9,spares-01.rst
 top-23,sdu_top,synthesis,routed with spares,75.7,0.0,7.3,0.0,,,0,2473.4,spares-01.rst
+tracker-12,sdu_tracker,synthesis,routed with spares,28.9,0.0,6.0,0.0,8.3,2128,0,4722.8,probe-01.rst
+top-24,sdu_top,synthesis,routed with spares,73.7,0.0,8.4,0.0,50.5,15,0,2492.3,probe-01.rst
