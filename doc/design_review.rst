@@ -131,7 +131,8 @@ model and the pipeline model are the two protocol models.
      - serious
      - None. The 40 entries are required and the probe match needs each entry
        until its line is written, so the bound is stated as a known limit.
-     - ``test=new_line``, 1,676 stores per 1,000 cycles
+     - ``test=new_line``, 1,693 stores per 1,000 cycles, and ``test=full_l1d``,
+       1,688 with every L1D set full
      - accepted
    * - R1
      - Lines owned for unreleased epochs fill an L1D set, the L2 has no way

@@ -9,12 +9,15 @@ scan network on its south edge. The ports and the rules that hold at them are
 given in the interface specification. These notes give what the chip needs to
 place, connect, clock, reset, test and power the block.
 
-These notes describe release 2.0, the 900 MHz grade of the block, built from commit
-5f5ccb5 in the release build clean-04. It is the block of release 1.1 (800 MHz) for the
-chip's faster bin, laid out again for the same chip floorplan: the top keeps 1.1's outline,
-pins, pin orders and external delays. The figures below name the run that made them: the
-slices are those of slice-13, the tracker that of tracker-10 and the top that of top-22
-(run record grade-02). How to check out each release is told in Releases below.
+These notes describe release 3.0, the 900 MHz block with a probe port of two lanes. It is
+release 2.1 with a second probe lane (see Changes in release 3.0), for the same chip
+floorplan: the top keeps 1.1's outline and external delays, and every pin of 1.1 keeps its
+place. Release 3.0 is built by its release build clean-06, which has not been run yet. The
+figures below name the run that made them. Those of 3.0 come from the working checkout,
+from the sign-off runs with ``--record`` and the project's own checks on the layouts of
+slice-14, which is 2.1's slice, tracker-12 and top-24 (run record probe-01), and from the
+testbench. Figures of the runs of clean-04 (slice-13, tracker-10 and top-22) are those of
+2.0's layouts. How to check out each release is told in Releases below.
 
 Releases
 --------
@@ -27,6 +30,16 @@ Releases
      - commit
      - release build
      - check out with
+   * - 3.0
+     - 900 MHz, two probe lanes
+     - the commit that the README names
+     - clean-06
+     - ``git checkout`` of that commit
+   * - 2.1
+     - 900 MHz, with spares
+     - 2a3638dae7377ed1847e8ab774a45869883f3bb9
+     - clean-05
+     - ``git checkout 2a3638d``
    * - 2.0
      - 900 MHz
      - 5f5ccb5abf510321136001c4a369bf363f168465
@@ -47,7 +60,51 @@ A release is named by its commit, which every clone of the repository holds; a t
 not come with a clone. ``make signoff`` from a fresh checkout of a release's commit with an
 empty build folder builds that release's layouts and hand-off. In a checkout of 2.0,
 ``make release-1.0`` also lays out 1.0 from its commit into ``build/release-1.0``; 1.0's
-routed top, which 1.1 kept byte for byte, is the start of 2.0's frozen check.
+routed top, which 1.1 kept byte for byte, is the start of 2.0's frozen check. In this tree,
+``make release-1.0`` does the same, and 1.0's routed top stands for 1.1's abstract and pin
+orders in ``make grade-interface``.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 gives the block a probe port of two lanes. Once every L1D set is full, each new
+line waits for a probe of the line whose way it takes (interface specification, section L2
+port, rule 3). With one lane and one probe credit, 2.1's RTL gives 330 stores per 1,000
+cycles with one store per line and 669 with two stores per line. With two lanes of four
+credits, 3.0 gives 1,688 and 2,000 (testbench ``test=full_l1d`` at 1.111 ns, run record
+probe-01).
+
+For the chip, the changes are these:
+
+* The probe port has two lanes. ``l2_prb_valid``, ``l2_prb_credit`` and ``l2_prs_valid``
+  have one bit per lane, and ``l2_prb_line`` carries the line of lane 0 in bits 0 to 39
+  and that of lane 1 in bits 40 to 79. Each lane has four probe credits of its own and
+  answers its probes in the order of their arrival, and the two lanes are independent. The
+  interface specification, section L2 port, gives the rules.
+* The L2 agent must change even where it uses lane 0 alone, because lane 0 now receives
+  four initial credits after ``l2_agent_ready`` is seen high. An L2 agent built for 2.1
+  does not serve 3.0.
+* Every pin of 1.1 keeps its place, shape and layer, and the outline is 1.1's. The pins of
+  the one-lane port are bit 0 of the probe buses, and the 43 new pins of lane 1 lie east of
+  them on the north edge (see North edge). ``make grade-interface`` finds the abstract's
+  pins of 1.1 in place (none differs), the 43 new pins, and the pin files equal to 1.1's
+  but for the new pins.
+* The external delays and the port budgets are unchanged, and the new L2 pins take the same
+  650 ps as the other ``l2_`` ports.
+* The tracker is laid out anew inside its outline of 1.1, and the top is laid out anew on
+  the partitions of 3.0, so the abstract's obstructions change. The slice is 2.1's, and
+  sign-off keeps its frozen check against 2.0's routed slice. The tracker and the top have
+  no frozen check against 2.0.
+* Scan chain 2, through the tracker, holds 4,391 registers instead of 4,052 and delivers its
+  pattern inverted (see Scan), so the chip's test program must change. The other six chains
+  keep their lengths.
+* The timing views, the GDS and the power change. With the sustained workload, sign-off of
+  top-24 estimates the block's power at 77.49 mW, against 76.19 mW in 2.1.
+* Every level holds spare cells for metal-only ECOs, as in 2.1 (see Metal-only ECOs).
+
+The release latency stays at 7 cycles, the throughput at 2,000 stores per 1,000 cycles in
+the workload and 1,693 with one store per line, and the release delay with one L2 request
+credit per lane at 75 cycles (testbench runs of the working checkout at 1.111 ns).
 
 Changes in release 2.0
 ----------------------
@@ -135,7 +192,7 @@ The top's own logic lies in a strip of 12.096 um along the west edge, in a band
 of 10.368 um along the south edge and in the four channels of 10.848 um between
 the partitions.
 
-.. list-table:: Partitions in the routed top (top-20)
+.. list-table:: Partitions in the routed top (top-24)
    :header-rows: 1
 
    * - instance
@@ -187,13 +244,13 @@ above M9. Sign-off holds both ceilings as limits.
 Pins
 ----
 
-The block has 1,840 signal pins. Every pin is a rectangle of 0.024 um along the
+The block has 1,883 signal pins. Every pin is a rectangle of 0.024 um along the
 edge and 0.084 um deep, with its outer side on the die edge. The tables below
 give each bus with the centres of its first and last pin along the edge. They
-were taken from the routed top of top-20 with ``flow/pin_order.py``, which also
+were taken from the routed top of top-24 with ``flow/pin_order.py``, which also
 checks every pin against the port list and the planned order.
 
-.. list-table:: Edges of the routed top (top-20)
+.. list-table:: Edges of the routed top (top-24)
    :header-rows: 1
 
    * - edge
@@ -212,7 +269,7 @@ checks every pin against the port list and the planned order.
      - north to south
      - 0.144
    * - north
-     - 171
+     - 214
      - M5
      - west to east
      - 0.288 to 0.864, above the tracker's own pins
@@ -229,7 +286,7 @@ The commit port is centred on the edge. Its bits rise from north to south.
 ``clk`` and ``rst_n`` lie between bits 5 and 6 of ``cmt_data``, at the middle
 of the edge. Positions are y coordinates in um.
 
-.. list-table:: West edge, commit stage (top-20)
+.. list-table:: West edge, commit stage (top-24)
    :header-rows: 1
 
    * - bus
@@ -310,7 +367,7 @@ line-buffer SRAMs. In each bank they run as four groups, for words 3, 1, 2 and
 8 byte enables and then its 8 parity bits, each with its bits rising southward.
 Positions are y coordinates in um.
 
-.. list-table:: East edge, L1D banks (top-20)
+.. list-table:: East edge, L1D banks (top-24)
    :header-rows: 1
 
    * - bus
@@ -388,7 +445,7 @@ Positions are y coordinates in um.
 
 ``way`` and ``set`` rise southward from bit 0. The groups of bank 0 are:
 
-.. list-table:: Data, byte enable and parity groups of bank 0 (top-20)
+.. list-table:: Data, byte enable and parity groups of bank 0 (top-24)
    :header-rows: 1
 
    * - word
@@ -416,10 +473,13 @@ North edge
 ~~~~~~~~~~
 
 Each ``l2_`` pin lies straight above the same pin of the tracker, so the pitch
-varies along the edge. Every bus has its bits rising from west to east.
-Positions are x coordinates in um.
+varies along the edge. Every bus has its bits rising from west to east. The
+probe buses are split by lane. The pins of lane 0 (bit 0 of each bus and bits 0
+to 39 of ``l2_prb_line``) lie where release 1.1 has its one-lane probe pins, and
+those of lane 1 follow east of them in the same order. Positions are x
+coordinates in um.
 
-.. list-table:: North edge, L2 mesh stop (top-20)
+.. list-table:: North edge, L2 mesh stop (top-24)
    :header-rows: 1
 
    * - bus
@@ -472,26 +532,46 @@ Positions are x coordinates in um.
      - in
      - M5
      - 115.500 to 117.228
-   * - ``l2_prb_valid``
+   * - ``l2_prb_valid[0]``
      - 1
      - in
      - M5
      - 117.804
-   * - ``l2_prb_line``
+   * - ``l2_prb_line[39:0]``
      - 40
      - in
      - M5
      - 118.380 to 140.844
-   * - ``l2_prb_credit``
+   * - ``l2_prb_credit[0]``
      - 1
      - out
      - M5
      - 141.420
-   * - ``l2_prs_valid``
+   * - ``l2_prs_valid[0]``
      - 1
      - out
      - M5
      - 141.996
+   * - ``l2_prb_valid[1]``
+     - 1
+     - in
+     - M5
+     - 142.524
+   * - ``l2_prb_line[79:40]``
+     - 40
+     - in
+     - M5
+     - 143.148 to 165.612
+   * - ``l2_prb_credit[1]``
+     - 1
+     - out
+     - M5
+     - 166.188
+   * - ``l2_prs_valid[1]``
+     - 1
+     - out
+     - M5
+     - 166.764
 
 South edge
 ~~~~~~~~~~
@@ -499,7 +579,7 @@ South edge
 The south pins are centred on the edge at a pitch of 0.576 um, with the bits
 of every bus rising from west to east. Positions are x coordinates in um.
 
-.. list-table:: South edge, APB and scan (top-20)
+.. list-table:: South edge, APB and scan (top-24)
    :header-rows: 1
 
    * - bus
@@ -777,14 +857,14 @@ its old value until at least 8 ps (the hold uncertainty) after the mean
 arrival at FF. The neighbour's hold time, and any offset between its clock and
 the block's mean, are left to the neighbour and the chip's clock tree.
 
-The margins at the pins are small. The whole sign-off of the top in release 2.0
-(top-22, in clean-04) met hold by 7.3 ps, near the flow's 8 ps margin, that of the
-tracker (tracker-10) by 5.5 ps at FF on a scan link from its ``scan_in`` pin, and that of
-the slice (slice-13) by 6.8 ps at FF on a scan link inside it. Flat timing of the
-assembled block of release 2.0 is given in Flat timing of the hand-off (``flat/``); in
-release 1.1 (clean-03) it found 6.0 ps at worst, and in release 1.0 (flat-02) 7.2 ps. In
-flat-01, on slice-11, tracker-07 and top-17, the commit inputs (``cmt_addr[29]``) had
-1.8 ps, because the mean also counts the partitions' registers.
+The margins at the pins are small. The sign-off runs of release 3.0 met hold at
+FF by 8.4 ps in the top (top-24), 6.0 ps in the tracker (tracker-12) and 6.8 ps in
+the slice (slice-14), near the flow's 8 ps margin. Flat timing of the assembled
+block is given in Flat timing of the hand-off (``flat/``). On slice-14, tracker-12
+and top-24 it found 6.0 ps at worst, in release 1.1 (clean-03) 6.0 ps, and in
+release 1.0 (flat-02) 7.2 ps. In flat-01, on slice-11, tracker-07 and top-17, the
+commit inputs (``cmt_addr[29]``) had 1.8 ps, because the mean also counts the
+partitions' registers.
 
 Resets and power-on
 -------------------
@@ -804,8 +884,9 @@ The interface specification (section Resets) requires:
   with ``pclk`` running. The ``clk`` domain takes its limits from the ``pclk``
   domain, whose registers hold random values until the APB reset has reached
   them, so a core that leaves reset earlier can take a false limit transfer.
-* ``rst_n`` stays low for at least eight ``clk`` cycles, and ``presetn`` for at
-  least four ``pclk`` cycles, with both clocks running.
+* ``rst_n`` stays low for at least eight ``clk`` cycles and four ``pclk``
+  cycles, and ``presetn`` for at least four ``pclk`` cycles, with both clocks
+  running.
 * While ``rst_n`` is low, this core's agent in the mesh stop is in reset too,
   and nothing crosses the L2 port (section L2 port, rule 4). The chip must
   therefore reset the agent with ``rst_n``.
@@ -840,8 +921,8 @@ its sections Commit port, L1D bank ports and L2 port.
      - rule
    * - commit slots
      - 16 slot credits, returned on ``cmt_credit``, at most two per cycle
-     - The core holds no credit. After raising ``cmt_sdu_ready`` the block
-       returns 16 credits, two per cycle.
+     - The core holds no credit. The block returns 16 credits, two in each of
+       the eight cycles after the one in which ``cmt_sdu_ready`` rises.
      - Each valid slot costs one credit. A slot without a credit is dropped
        and sets ``ERROR.commit_overflow``.
    * - ``cmt_core_ready``, ``cmt_sdu_ready``
@@ -867,12 +948,16 @@ its sections Commit port, L1D bank ports and L2 port.
      - none
      -
      - Two acknowledgments are accepted in every cycle.
-   * - L2 probes
-     - one probe credit, on ``l2_prb_credit``
-     - The credit is returned once after ``l2_agent_ready`` is seen high.
-     - The credit is returned again in the cycle in which the probe is
-       answered. A probe without a credit is dropped and sets
-       ``ERROR.probe_overflow``.
+   * - L2 probes, per lane
+     - four probe credits, on ``l2_prb_credit``
+     - Each lane holds no credit. After ``l2_agent_ready`` is seen high, the
+       block returns the four credits of each lane in four consecutive cycles,
+       one per lane in each.
+     - A lane's credit is returned in the cycle in which a probe of that lane
+       is answered. A lane returns at most one credit per cycle, so the credit
+       of a response that falls in one of the four initial cycles follows in
+       the first cycle after them. A probe without a credit is dropped and
+       sets ``ERROR.probe_overflow``.
 
 The 16 commit credits cover a round trip of six cycles at two slots per cycle
 with four slots to spare, provided that the core registers its credit input and
@@ -908,20 +993,18 @@ the partition and connected through the top.
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
      - ``u_tracker``
-     - 4,052 (3,997 in release 1.0)
+     - 4,391 (4,052 in releases 1.1 to 2.1, 3,997 in 1.0)
    * - 3 to 6
      - ``scan_in[3]`` to ``scan_in[6]``, ``scan_out[3]`` to ``scan_out[6]``
      - ``clk``
      - ``u_slice0`` to ``u_slice3``
      - 7,143 each
 
-The scan flop has only an inverted output, so a chain of odd length (chains 3
-to 6, and chain 2 in release 1.0) delivers its pattern inverted at
-``scan_out``; chain 2 has an even length since release 1.1 and delivers its
-pattern true. ``make scan`` shifted every chain through the routed netlists of
-slice-13, tracker-10 and top-22 at its full length. Release 2.0 keeps the chain
-lengths of 1.1, so the chip's test program for 1.1 serves 2.0; shift runs at
-10 ns in both grades.
+The scan flop has only an inverted output, so a chain of odd length (chains 2
+to 6) delivers its pattern inverted at ``scan_out``, and a chain of even length
+(chain 2 in releases 1.1 to 2.1) delivers it true. ``make scan`` shifted every
+chain at its full length through the routed netlists of slice-14, tracker-12 and
+top-24 in the working checkout. Shift runs at 10 ns in every grade.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -948,20 +1031,20 @@ and synchronizers. In ``func`` the scan outputs are held low by ``scan_en``.
 Metal-only ECOs
 ---------------
 
-Every level of release 2.1 holds spare cells in its base layers, so that a late
-functional fix of a few to some tens of gates can be made in the metal and via
-layers alone, without new base-layer masks. Each level's hand-off holds its
+Every level holds spare cells in its base layers, as in release 2.1, so that a
+late functional fix of a few to some tens of gates can be made in the metal and
+via layers alone, without new base-layer masks. Each level's hand-off holds its
 spare list, ``<level>_spares.tsv``, with the instance, cell, lower-left corner
 in um, orientation, cluster and kind of every spare. A cluster holds a
 ``TIELOx1`` and spares of eight kinds (``INVx2``, ``BUFx4f``, ``NAND2x1``,
 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2`` and the scan flop
 ``SDFHx1``, which has only an inverted output). Regular clusters hold RVT cells
-and dense clusters, over logic whose setup slack at SS was under 80 ps in 2.0,
-SLVT cells. Every input of a spare is on its cluster's tie net and every output
-is open. The mix, the reach and how it is derived are given in the
-specification, Spare cells.
+and dense clusters, over logic whose setup slack at SS was under 80 ps in the
+level's routed layout before the spares, SLVT cells. Every input of a spare is
+on its cluster's tie net and every output is open. The mix, the reach and how
+it is derived are given in the specification, Spare cells.
 
-.. list-table:: Spares of release 2.1 (release build clean-05, the same as run spares-01)
+.. list-table:: Spares of release 3.0 (``make spares`` on slice-14, tracker-12 and top-24)
    :header-rows: 1
 
    * - level
@@ -978,17 +1061,22 @@ specification, Spare cells.
      - 20 um, and 5 um from the logic under 80 ps
    * - ``sdu_tracker``
      - 0
-     - 274
-     - 2,192
-     - 274
-     - 20 um, and 5 um from the logic under 80 ps
+     - 359
+     - 2,872
+     - 359
+     - 20 um, and 5 um from the logic under 80 ps for ``inv`` only (5.32 to
+       8.53 um for the other seven kinds)
    * - ``sdu_top``
-     - 68
-     - 24
-     - 1,008
-     - 92
+     - 71
+     - 14
+     - 964
+     - 85
      - 20 um, and 5 um from the logic under 80 ps, but for the spare flops
-       in three stretches of the east strip (up to 24.75 um)
+       in the east strip beside the bank ports (up to 24.96 um)
+
+The slice's spares are those of release 2.1, whose spares at every level are
+given in the specification, Spare cells. The tracker's and the top's misses
+stand open with their figures.
 
 A change is made and judged as a change set in ``eco/NAME``: the level it
 changes (``level``), the RTL patch (``rtl.patch``), the test patch with its
@@ -1021,6 +1109,11 @@ slice is made once in the slice master, so all four placements take it with
 the one new slice GDS, and the top is timed flat with the changed slice. A fix
 that needs more spares than lie within reach, or that cannot meet timing
 without a base-layer change, is reported as such and not forced through.
+
+The change sets in ``eco/`` (``slice_stream`` and ``top_ready``) are the two
+rehearsals of release 2.1. Their patches and edits are made on 2.1's sources
+and layouts, so ``make rehearsals`` runs them only in a checkout of commit
+2a3638d and stops in any other.
 
 Power
 -----
@@ -1118,16 +1211,16 @@ M6 in these bands.
      - 10
      - 34
      - 340 of 1,013 (33.6%)
-     - slice-12
+     - slice-14
    * - tracker
      - 6
      - 33
      - 198 of 591 (33.5%)
-     - tracker-09 (the same in tracker-08)
+     - tracker-12
 
 No partition M6 shape lies inside a band, and the nearest lies 0.096 um from
-one (slice-12 and tracker-09). The targets check does not test whether the
-top's own M6 over a partition stays inside the bands.
+one (``make targets`` on slice-14 and tracker-12). The targets check does not
+test whether the top's own M6 over a partition stays inside the bands.
 
 What the results rest on
 ------------------------
@@ -1147,8 +1240,7 @@ The block's results carry these limits:
 * The top is timed, routed and checked on the partitions' abstracts and timing
   views. Its LVS traces the partitions to their pins and not inside, and each
   partition is checked in its own sign-off. Flat timing across the levels
-  was run on slice-13, tracker-10 and top-22 in clean-04 (on slice-12,
-  tracker-09 and top-21 in clean-03 for release 1.1).
+  was run on slice-14, tracker-12 and top-24 in the working checkout.
 * The DRC deck ran on a sample of windows, which the run draws at random. Markers in the rules that stock blocks also
   break are not judged.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
@@ -1162,7 +1254,7 @@ The block's results carry these limits:
   are constrained, and no capture cycle (``scan_mode`` high, ``scan_en`` low)
   is timed or simulated.
 * Hold at FF is met by no more than about the flow's 8 ps margin at every
-  level (6.8 ps in slice-13, 5.5 ps in tracker-10, 7.3 ps in top-22).
+  level (6.8 ps in slice-14, 6.0 ps in tracker-12, 8.4 ps in top-24).
 * The bound of 55.6 ps on the clock offset between levels is the project's
   own, since the specification gives none.
 * The power counts each SRAM port's clock only in the cycles in which the
@@ -1221,7 +1313,9 @@ For release 2.1, ``make handoff-changes`` compares the hand-off with the manifes
 2.0's (``runs/handoff-2.0.sha256``, from the hand-off of 2.0's release build clean-04).
 The hand-off of 2.1 from its release build clean-05, from the parasitics of the release
 runs, has 8 files the same as 2.0's, 60 that differ and 3 new ones, as did the hand-off that
-``make handoff`` alone built from sign-off's extraction in the same build.
+``make handoff`` alone built from sign-off's extraction in the same build. The list of
+release 3.0 comes from ``make handoff-changes`` in its release build, against the same
+manifest of 2.0, in ``build/handoff-changes.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -1301,7 +1395,6 @@ byte and 60 differ; none is new or gone.
      - same
      - empty stage markers
 
-A neighbour of the block reads the top's abstract pins, pin files and external delays,
-which are 1.1's, so no neighbour needs to redo its layout or its timing. The chip takes the
-new timing views at 900 MHz, the block's lower power, and the same scan chain lengths as
-1.1.
+With release 2.0, no neighbour of the block redoes its layout or its timing, because the
+top's abstract pins, pin files and external delays are 1.1's. The chip takes 2.0's timing
+views at 900 MHz, its lower power and the scan chain lengths of 1.1.

@@ -73,14 +73,19 @@ slot with a zero mask and no fence is accepted and has no effect.
 Credits. The core starts with zero credits. Each valid slot costs one credit,
 and the core never sends a slot without one. The unit holds 16 slots. Once it
 is out of reset and has seen ``cmt_core_ready`` high, it raises
-``cmt_sdu_ready`` and returns the 16 initial credits, two per cycle. After that
-a credit is returned for each slot that leaves the commit buffer, at most two
-per cycle. A slot that arrives while the core holds no credit is dropped and
-sets ``ERROR.commit_overflow``.
+``cmt_sdu_ready`` and returns the 16 initial credits, two in each of the eight
+cycles after the one in which ``cmt_sdu_ready`` rises. After that a credit is
+returned for each slot that leaves the commit buffer, at most two per cycle. A
+credit may be spent from the cycle after it is at the pins. A slot that arrives
+while the core holds no credit is dropped and sets ``ERROR.commit_overflow``.
+``cmt_core_ready`` may stay high or fall while ``rst_n`` is low, and the core
+restarts with zero credits after every core reset.
 
 The unit keeps accepting slots at two per cycle as long as the two stores of a
 cycle go to different slices. Two stores of one cycle that go to one slice
-cost one extra cycle inside the unit. A fence costs no extra slot or cycle.
+cost one extra cycle inside the unit. This cycle is latency: when every cycle
+holds two stores for one slice and the slice changes from cycle to cycle, the
+unit still accepts two stores per cycle. A fence costs no extra slot or cycle.
 
 Epochs. Fences split the store stream into epochs, numbered 0 to 7 and reused.
 The epoch after a reset is epoch 0. At most ``LIMIT_EPOCHS`` epochs (2 to 8)
@@ -196,20 +201,22 @@ L2 port
      - L1D way for the line, lane *i* in bits ``2i+1:2i``
    * - ``l2_prb_valid``
      - in
-     - 1
-     - probe: another agent wants the line
+     - 2
+     - probe on lane *i*
    * - ``l2_prb_line``
      - in
-     - 40
-     - line address of the probe
+     - 80
+     - line address ``PA[45:6]`` of the probe, lane *i* in bits
+       ``40i+39:40i``
    * - ``l2_prb_credit``
      - out
-     - 1
-     - returns the probe credit
+     - 2
+     - each set bit returns one probe credit for lane *i*
    * - ``l2_prs_valid``
      - out
-     - 1
-     - probe response: the unit has given up the probed line
+     - 2
+     - probe response on lane *i*: the unit has given up the line of the
+       lane's oldest unanswered probe
    * - ``l2_sdu_ready``
      - out
      - 1
@@ -230,17 +237,21 @@ flight, that is opened and not yet retired, so a released epoch ranks ahead of
 every epoch that is not released. In each cycle the lanes take waiting requests
 of the oldest epoch that has one, and a lane spends its last credit only on such
 a request. While the L2 returns one credit per lane, no request of a younger
-epoch therefore leaves while a request of an older epoch has waited in the unit
-for two cycles or more. A lane that holds more than one credit also takes
-requests of younger epochs, so that ample credits keep both lanes busy. The
-order among the requests of one epoch is free. A request that a probe made the
-unit give up is sent again in the same order as a new one.
+epoch therefore leaves while a request of an older epoch has waited in the
+tracker for two cycles or more. A lane that holds more than one credit also
+takes requests of younger epochs, so that ample credits keep both lanes busy.
+The order among the requests of one epoch is free. The order between accepted
+requests and requests that still wait in a slice's port is free. Entries of
+younger unreleased epochs count toward ``LIMIT_PENDING``, so they can keep the
+requests of an older unreleased epoch in its port until that epoch is released.
+A request that a probe made the unit give up is sent again in the same order as
+a new one.
 
 Release of epoch *e* + 1 waits for the acknowledgments of every request of
 epoch *e*. With the order above, the requests of younger epochs cannot delay
-them: with *n* requests of epoch *e* waiting and one credit per lane, every
-returned credit goes to one of them, so they leave within about *n*/2 credit
-round trips, whatever the traffic of younger epochs behind them.
+them: with *n* requests of epoch *e* waiting in the tracker and one credit per
+lane, every returned credit goes to one of them, so they leave within about
+*n*/2 credit round trips, whatever the traffic of younger epochs behind them.
 
 Acknowledgments have no flow control: the unit accepts two in every cycle.
 An acknowledgment counts only if its entry is valid, is waiting for an
@@ -249,20 +260,33 @@ acknowledgment is dropped and sets ``ERROR.unexpected_ack``. Two
 acknowledgments of one cycle are taken lane 0 first, so a repeated identifier
 in lane 1 is an unexpected acknowledgment.
 
-Probes. The unit holds one probe at a time. It returns the probe credit once
-after it has seen ``l2_agent_ready`` high, and again in the cycle in which it
-answers a probe. A probe that arrives without a credit is dropped and sets
-``ERROR.probe_overflow``. The response is sent when the unit no longer owns the
-line. Lines of released epochs that the unit owns are written to their banks
-first, and the response comes after their last beat. Lines of epochs that are
-not released yet are given up without a write and requested again. A line that
-the unit only waits for, or does not track, is answered at once.
+Probes. The L2 sends probes on two lanes, and each lane has four probe credits
+of its own. A lane's credit count starts at zero. After the unit has seen
+``l2_agent_ready`` high, it returns the four initial credits of each lane in
+four consecutive cycles, one per lane in each. After that it returns a lane's
+credit in the cycle in which it answers a probe of that lane. A lane returns at
+most one credit per cycle, so the credit of a response that falls in one of the
+four initial cycles follows in the first cycle after them. A probe that arrives
+on a lane that holds no credit is dropped and sets ``ERROR.probe_overflow``.
+
+The two lanes are independent. Each lane takes its probes in the order of
+arrival, at most one per cycle, and answers them in that order. The response is
+sent when the unit no longer owns the line. Lines of released epochs that the
+unit owns are written to their banks first, and the probe is held until their
+last beat. Lines of epochs that are not released yet are given up without a
+write and requested again. A probe that nothing holds, because the unit only
+waits for its line, does not track it or gives it up, is answered, with the
+probe credit, two cycles after the probe, provided that no earlier probe of its
+lane waits. Up to three later probes of a lane wait in the unit behind a held
+probe and are answered in order after it, while the other lane goes on. Probes
+of the two lanes in one cycle are applied together. Two probes of one line may
+be outstanding at once, for example one on each lane, and each is answered.
 
 Rules that the L2 must keep:
 
 1. For one line, the L2 delivers acknowledgments and probes in the order in
    which it sent them. Within one cycle, acknowledgments are older than the
-   probe.
+   probes.
 2. Between a probe of a line and the unit's response to it, the L2 sends no
    acknowledgment for that line.
 3. A way that the unit owns is replaced in the L1D, by a fill or otherwise,
@@ -323,8 +347,8 @@ Registers
 
 Limits live in the ``pclk`` domain and complete without wait states. Counters,
 error bits and status live in the ``clk`` domain. An access to them is passed
-to the ``clk`` domain by a request and acknowledge handshake and takes about
-eight ``pclk`` cycles.
+to the ``clk`` domain by a request and acknowledge handshake and completes with
+four wait states.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +403,8 @@ eight ``pclk`` cycles.
      - RO
      - 0x101
      - bits 7:0 released-epoch mask, bits 15:8 epochs in flight (mask), bits
-       18:16 current epoch
+       18:16 current epoch. A retiring epoch's in-flight bit clears one cycle
+       after its released bit.
 
 A limit write is clamped to its range, and a read returns the clamped value.
 Bits above a register's field read as zero and are ignored on writes. The
@@ -432,6 +457,13 @@ Requests that meet
      - the entry becomes owned and holds the probe
    * - a probe of a line with a waiting request or with no entry
      - answered without a write; the request keeps waiting
+   * - a probe that arrives while an earlier probe of its lane is held or
+       waits
+     - waits in the unit and is answered after the earlier probe, while the
+       other lane goes on
+   * - probes of one line on both lanes
+     - each is answered, an owned line of an unreleased epoch is given up
+       once, and one of a released epoch holds both probes until its last beat
    * - requests of four slices in one cycle
      - up to four are accepted; refused ones wait in their port, which stops
        returning credits
@@ -452,22 +484,27 @@ synchronized inside the unit, and every partition leaves reset in the same
 cycle. The synchronizer and the distribution stages delay both edges of the
 core reset, so the ports may still carry transfers for up to eight ``clk``
 cycles after ``rst_n`` falls. ``rst_n`` must stay low for at least eight ``clk``
-cycles and ``presetn`` for at least four ``pclk`` cycles. At power-on both
-resets are asserted together, and ``rst_n`` must stay low until ``presetn`` has
-been low for four ``pclk`` cycles with ``pclk`` running. The ``clk`` domain takes
-its limits from a handshake with the ``pclk`` domain, whose registers hold
-random values until the APB reset has reached them, so a core that leaves reset
-earlier can take a false limit transfer and return credits on it. A written limit takes
-effect in the ``clk`` domain within 40 ``pclk`` cycles, and the first APB access
-after ``presetn`` rises may take wait states.
+cycles and four ``pclk`` cycles, and ``presetn`` for at least four ``pclk``
+cycles. At power-on both resets are asserted together, and ``rst_n`` must stay
+low until ``presetn`` has been low for four ``pclk`` cycles with ``pclk``
+running. The ``clk`` domain takes its limits from a handshake with the ``pclk``
+domain, whose registers hold random values until the APB reset has reached
+them, so a core that leaves reset earlier can take a false limit transfer and
+return credits on it. While ``presetn`` is low no limit reaches the ``clk``
+domain, so ``cmt_sdu_ready`` waits for the APB reset to end. A written limit
+takes effect in the ``clk`` domain within 40 ``pclk`` cycles, and the first APB
+access after ``presetn`` rises may take wait states.
 
 A core reset alone (``rst_n`` low) clears every store, line buffer, pending
 line, epoch and ownership state, and the counters and error bits.
 ``cmt_sdu_ready`` and ``l2_sdu_ready`` are low, no credit is returned, and no
 bank write is sent. APB accesses to the limits complete as usual, and their
 values reach the ``clk`` domain when the reset ends. Accesses to the ``clk``
-domain registers complete with ``apb_pslverr`` high while the reset lasts. The
-commit credits are returned only after the limits have arrived.
+domain registers complete with ``apb_pslverr`` high while the reset lasts and
+may still do so in the three ``pclk`` cycles after ``rst_n`` rises. The commit
+credits are returned only after the limits have arrived. ``pclk`` may stop
+while no APB access is in progress. Limits cross only while it runs, so the
+commit credits after a core reset wait for it.
 
 An APB reset alone (``presetn`` low) sets the limits to their defaults, which
 then reach the ``clk`` domain. The ``clk`` domain keeps working with its current
@@ -492,7 +529,9 @@ With two stores per cycle to different slices, eight stores per line, a fence
 every 64 stores, acknowledgments 12 cycles after their requests and the banks
 ready, the unit accepts two stores in every cycle. Traffic in which every store
 goes to a new line is bound by the 40 pending lines to fewer than two new lines
-per cycle (specification, section Known limits).
+per cycle (specification, section Known limits). These figures hold with every
+L1D set full as well, when each new line takes its way through a probe (section
+L2 port, rule 3).
 
 Scan and clocks
 ---------------

@@ -218,9 +218,9 @@ Probes
 ~~~~~~
 
 The L2 sends a probe when another agent wants a line, and also when it needs a
-way of a full L1D set (interface specification, section L2 port, rule 3). The
-tracker matches the probe against all 40 entries and treats each matching entry
-by its state:
+way of a full L1D set (interface specification, section L2 port, rule 3).
+Probes come on two lanes. The tracker matches each probe that it applies
+against all 40 entries and treats each matching entry by its state:
 
 * An owned entry of a released epoch holds the probe until the entry is freed.
   The tracker sets the buffer's bit in ``hold_mask``, which closes the buffer to
@@ -232,15 +232,17 @@ by its state:
 * A queued or waiting entry does not hold the probe, and neither does a line
   with no entry.
 
-The probe is answered as soon as no matching entry holds it, which is at once
-when none is owned by a released epoch. The tracker classifies entries by the
-released mask held at the start of the cycle. An epoch that is released in the
-cycle of a probe therefore gives its lines up.
+A probe is answered as soon as no matching entry holds it and no earlier probe
+of its lane waits. A probe that nothing holds and that waits behind no earlier
+probe of its lane is answered two cycles after it is at the pins. A held probe
+holds back the later probes of its lane but not those of the other lane. The
+tracker classifies entries by the released mask held at the start of the cycle.
+An epoch that is released in the cycle of a probe therefore gives its lines up.
 
 The L2 keeps two rules that this depends on (interface specification, section L2
 port). It sends no acknowledgment for a line between its probe and the answer. A
 line given up is therefore not owned again before the probe is answered. Within
-one cycle its acknowledgments are also older than its probe. An acknowledgment
+one cycle its acknowledgments are also older than its probes. An acknowledgment
 and a probe that meet on an entry of an unreleased epoch in one cycle leave the
 entry queued with its count unchanged, and neither a grant nor a revoke is sent.
 On an entry of a released epoch the same pair makes the entry owned, and the
@@ -352,7 +354,9 @@ offered bank may have no candidate left, and the request then waits.
 
 Each bank offers one request to the L2 per cycle: one of its queued entries,
 or else the entry that it allocates in that cycle. A new entry thus goes to the
-L2 in its allocation cycle when its bank holds no queued entry. The queued
+L2 in its allocation cycle when its bank holds no queued entry. A bank that
+holds no queued entry reports the epoch of the request offered to it in that
+cycle, whether or not that request is accepted. The queued
 entries of the oldest epoch that has one in the bank form the bank's class,
 and the bank offers them in rotating order. The class is found from the
 registers of the previous cycle, with the entry allocated in that cycle
@@ -369,12 +373,13 @@ the next offer in order. A lane holds at most 15 credits.
 
 Epoch counters and release. Eight counters hold the number of queued and waiting
 entries of each epoch. In one cycle a counter takes up to four accepted
-requests, up to two counted acknowledgments and the revokes of one probe, and
-its zero detect feeds the release of the next epoch in the same cycle. The
-tracker also keeps, per epoch, which slices' close tokens and drained reports it
-has received. A drained report can reach the tracker before the slice's close
-token, which waits behind the slice's requests in the port. It drives the
-released-epoch mask from a register and pulses ``retired``.
+requests, up to two counted acknowledgments and up to two revokes, one for the
+probe of each lane, and its zero detect feeds the release of the next epoch in
+the same cycle. The tracker also keeps, per epoch, which slices' close tokens
+and drained reports it has received. A drained report can reach the tracker
+before the slice's close token, which waits behind the slice's requests in the
+port. It drives the released-epoch mask from a register and pulses
+``retired``.
 
 Acknowledgment lanes. Two acknowledgments are accepted in every cycle, lane 0
 first. Each is checked against its entry. A counted acknowledgment produces a
@@ -382,11 +387,25 @@ grant on one of the two grant lanes of the entry's slice. Any other
 acknowledgment is dropped and pulses ``error`` bit 0, which sets
 ``ERROR.unexpected_ack``.
 
-Probe match. The tracker holds one probe. It returns the probe credit once
-after it has seen ``l2_agent_ready`` high and again in each cycle in which it
-answers a probe. The probe's line is compared with all 40 entries in one cycle,
-and the matching entries are treated as described under Probes. A probe that
-arrives without a credit is dropped and sets ``ERROR.probe_overflow``.
+Probe lanes. Each of the two probe lanes has its own input register and a
+queue of three probes. A probe that arrives while its lane is busy, because the
+lane holds a probe or its queue is not empty, enters the queue. A lane applies
+at most one probe per cycle, from the head of its queue or else from its input
+register, and none while it holds a probe. An applied probe's line is compared
+with all 40 entries in one cycle, and the matching entries are treated as
+described under Probes. The probes of both lanes in one cycle are applied
+together. Each entry has a hold flag for each lane, so one entry can hold the
+probes of both lanes, and a lane's held probe is answered when no entry holds
+that lane's flag. An entry that the probes of both lanes give up in one cycle
+is revoked, and counted in its epoch, once.
+
+Each lane has four probe credits. After the tracker has seen
+``l2_agent_ready`` high, it returns the four initial credits of each lane in
+four consecutive cycles, one per lane in each, and after that a lane's credit
+in each cycle in which it answers a probe of that lane. A response credit that falls in a cycle that
+still returns an initial credit follows in the first cycle after the initial
+credits. A probe that arrives on a lane without a credit is dropped and sets
+``ERROR.probe_overflow``.
 
 Slice
 ~~~~~
@@ -474,8 +493,8 @@ into stages.
    * - tracker epoch count
      - count, count
      - up to four requests per epoch, two acknowledgments whose epoch comes
-       from their identifier, the revokes of one probe, the zero detect and the
-       release of the next epoch
+       from their identifier, up to two revokes from the probes of the two
+       lanes, the zero detect and the release of the next epoch
    * - acknowledgment to first bank write
      - none
      - eight cycles at most, in the table below
@@ -545,11 +564,27 @@ stores therefore gives its first beat in cycle 14.
      - 7 (9 with three stores in the line)
    * - ``test=new_line``
      - stores per 1,000 cycles with one store per line, same L2 latency
-     - none, a known limit below 1,905 (see Known limits)
-     - 1,676
+     - at least 1,676, a known limit below 1,905 (see Known limits)
+     - 1,693
+   * - ``test=full_l1d``
+     - committed stores per 1,000 cycles in the sustained workload above, with
+       every L1D set full
+     - at least 2,000
+     - 2,000
+   * - ``test=full_l1d``
+     - stores per 1,000 cycles with two stores per line and every L1D set full
+     - at least 2,000
+     - 2,000
+   * - ``test=full_l1d``
+     - stores per 1,000 cycles with one store per line and every L1D set full
+     - at least 1,676, a known limit below 1,905
+     - 1,688
 
-The figures are measured over cycles 1,000 to 5,000 of the stream in
-``test=workload`` and ``test=new_line``. All three come from the RTL.
+The throughput figures hold with every L1D set full as well, when each new line
+takes its way through a probe (interface specification, section L2 port, rule
+3). The last three rows measure them in that case. The figures of
+``test=workload`` and ``test=new_line`` are measured over cycles 1,000 to 5,000
+of the stream, and those of the first three rows come from the RTL.
 ``test=latency`` also measures seven cycles on the routed netlists of slice-12,
 tracker-08 and top-20 simulated together (see Netlist simulation). The
 sustained workload also provides the switching activity for the power
@@ -750,11 +785,11 @@ own copy passes through a matching second stage. The top and every partition
 therefore leave reset in the same cycle, five ``clk`` edges after the pin (two
 synchronizer stages, the shared stage, the destination stage, and the
 partition's register or the top's second stage). ``rst_n`` must
-stay low for at least eight ``clk`` cycles, and ``presetn`` for at least four
-``pclk`` cycles, with both clocks running. ``rst_n`` also resets this core's
-agent in the mesh stop, so nothing crosses the L2 port during a core reset and
-no identifier from before it returns (interface specification, section L2 port,
-rule 4).
+stay low for at least eight ``clk`` cycles and four ``pclk`` cycles, and
+``presetn`` for at least four ``pclk`` cycles, with both clocks running.
+``rst_n`` also resets this core's agent in the mesh stop, so nothing crosses
+the L2 port during a core reset and no identifier from before it returns
+(interface specification, section L2 port, rule 4).
 
 The two resets can be asserted alone. The visible behaviour is given in the
 interface specification, section Resets. Inside the unit it works as follows.
@@ -999,11 +1034,11 @@ workload.
 Spare cells
 -----------
 
-Release 2.1 holds spare cells in the base layers of every level, so that a late
-functional fix of a few to some tens of gates can be made in the metal and via
-layers alone. The spares are seeded into free sites of release 2.0's routed
-layouts, where fill stood, after routing. Every cell of 2.0 keeps its master,
-place and orientation, the tie nets are routed incrementally, the fill is put
+Releases 2.1 and 3.0 hold spare cells in the base layers of every level, so that
+a late functional fix of a few to some tens of gates can be made in the metal and
+via layers alone. The spares are seeded into free sites of each routed layout,
+where fill stood, after routing. Every routed cell keeps its master, place and
+orientation, the tie nets are routed incrementally, the fill is put
 back around the spares, and each level's finish, GDS and views are written
 again. The slice master carries its spares into all four placements.
 
@@ -1058,8 +1093,8 @@ A spare is named ``spare_<cluster>_<kind>_<n>`` and a tie cell
 (dense). Scan insertion, stitching and reordering, the scan chain check and
 the constraint guard leave every ``spare_*`` cell out by name, and the spares
 and their tie nets are marked ``dont_touch``, so that repair, resizing and
-buffering leave them alone. The scan chains keep their order and lengths
-(2,904, 96, 4,052 and 4 x 7,143). A register that an ECO takes from the spares
+buffering leave them alone. The scan chains keep the order and lengths that
+they have without the spares. A register that an ECO takes from the spares
 either joins a chain in metal, with the new length given by its change set, or
 stays out of the chains and is listed.
 
@@ -1092,8 +1127,11 @@ spare check measures the reach by kind over sample points every 1 um along
 the middle of each row, and the dense reach from the centre of each listed
 cell.
 
-The table gives the spares of release 2.1 in the layouts of run spares-01, which
-the release build clean-05 laid out again with the same figures.
+The table gives the spares of release 3.0 in the layouts of slice-14 (2.1's slice),
+tracker-12 and top-24 (``make spares`` in the working checkout, run record probe-01),
+which the release build clean-06 laid out again byte for byte. In 3.0 the tracker and the
+top are laid out anew and the stage seeds their spares into the sites that their routing
+left free, as it does for the slice.
 
 .. list-table::
    :header-rows: 1
@@ -1104,62 +1142,65 @@ the release build clean-05 laid out again with the same figures.
      - ``sdu_top``
    * - cells under 80 ps at SS, by the stage's timing
      - 1,192
-     - 5,590
-     - 67
+     - 11,351
+     - 51
    * - dense clusters, SLVT
      - 110
-     - 274
-     - 24
+     - 359
+     - 14
    * - regular clusters, RVT
      - 15
      - 0
-     - 68
+     - 71
    * - spares of each of ``inv``, ``buf``, ``nand2``, ``nor2``
      - 140
-     - 274
-     - 160
+     - 359
+     - 156
    * - spares of each of ``aoi22``, ``oai22``, ``xor2``, ``dff``
      - 125
-     - 274
-     - 92
+     - 359
+     - 85
    * - spares in all, and tie cells
      - 1,060 and 125
-     - 2,192 and 274
-     - 1,008 and 92
+     - 2,872 and 359
+     - 964 and 85
    * - spares against the level's placed logic cells
      - 4.03%
-     - 9.44%
-     - 6.67%
+     - 9.40%
+     - 6.26%
    * - utilization without and with the spares
      - 55.91%, 57.41%
-     - 58.67%, 64.09%
-     - 82.19%, 82.40% of the core with the partitions
+     - 70.44%, 77.54%
+     - 82.23%, 82.44% of the core with the partitions
    * - SLVT share of cells without and with the spares
      - 9.12%, 12.33%
-     - 6.46%, 15.44%
-     - 5.53%, 6.49%
+     - 7.12%, 16.00%
+     - 7.07%, 7.39%
    * - largest reach of a kind over the rows
      - 19.05 um (``oai22``)
-     - 15.86 um (``inv``)
-     - 24.75 um (``dff``), 19.37 um (``oai22``) for the others
+     - 13.80 um (``nor2``)
+     - 24.96 um (``dff``), 19.09 um (``oai22``) for the others
    * - largest reach of an SLVT kind from the logic under 80 ps
      - 4.48 um
-     - 4.78 um
-     - 4.18 um
+     - 8.53 um (``dff``), 4.54 um (``inv``), 5.32 to 6.05 um for the others
+     - under 5 um
 
 The plan expected about 560 spares in the slice, 480 in the tracker and 300 at
 the top, and under one point of utilization at each level. The logic under
-80 ps is larger than that estimate assumed: in the tracker 5,590 of its 22,981
-cells, in 233 of its 245 squares of 5 um, so the dense clusters cover nearly
-the whole tracker. At the top, the channels, the west strip and the south
+80 ps is larger than that estimate assumed. In the tracker of 3.0, with its two
+probe lanes, 11,351 of its 30,311 listed cells lie under 80 ps, so the dense
+clusters cover the whole tracker and take 7.1 points of utilization. At 70.4%
+without them, the rows along the north edge beside the probe lanes' input
+registers have no free sites left, and seven kinds of the dense clusters miss
+the 5 um reach there. At the top, the channels, the west strip and the south
 band are narrow, so a regular cluster covers less area than in a partition.
 
-At the top, the spare flops miss the 20 um reach in three stretches of the
-east strip beside the slices' bank ports, where the nearest spare flop is up to
-24.75 um away. The strip is 1.62 um wide (30 sites) and holds release 2.0's port
-buffers, and in those stretches no row has the 25 free sites that an
-``SDFHx1`` takes, while every 2.0 cell keeps its place. The other seven kinds
-reach the strip. The miss stands open with its figure.
+At the top, the spare flops miss the 20 um reach in the east strip beside the
+slices' bank ports, where the nearest spare flop is up to 24.96 um away. The
+strip is 1.62 um wide (30 sites) and holds the bank ports' buffers, and in the
+stretches beside the bank ports only 2 to 4 rows of about 180 have the 25 free
+sites that an ``SDFHx1`` takes. The other seven kinds reach the strip. Both
+misses stand open with their figures.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
@@ -1302,10 +1343,10 @@ thus stays with the partitions' routing and the top's bands.
    * - top
      - north
      - L2
-     - 171
+     - 214
      - 176.64 um
      - 3,680
-     - 22
+     - 17
    * - top
      - south
      - APB, scan, clock, reset
@@ -1344,10 +1385,10 @@ thus stays with the partitions' routing and the top's bands.
    * - tracker
      - north
      - L2
-     - 171
+     - 214
      - 161.838 um
      - 3,371
-     - 20
+     - 16
    * - tracker
      - west
      - top side
@@ -1429,7 +1470,7 @@ and so about 6 entries.
 ``test=new_line`` does not reach the bound. In a traced run its entries are
 taken again on average 23.9 cycles apart, counted from the identifiers at the
 ``l2_`` pins, which gives 40 / 23.9 = 1.67 lines per cycle and matches the
-1,676 stores per 1,000 cycles that the run measures. The cycles in which a freed
+1,676 stores per 1,000 cycles that the run measured in release 1.0 (1,693 now). The cycles in which a freed
 entry waits for its next request have not been broken down further.
 
 Store queue and line buffers
@@ -1550,28 +1591,36 @@ Known limits
 
 Traffic with one store per line is bound by the 40 pending-line entries to at
 most 1.90 new lines per cycle with a 12-cycle L2, and less with a slower L2.
-``test=new_line`` measures 1,676 stores per 1,000 cycles (see Pending lines).
+``test=new_line`` measures 1,693 stores per 1,000 cycles (see Pending lines).
 The 40 entries are fixed by the requirements, and the probe match needs each
-entry until its line is written. The bound is therefore accepted.
+entry until its line is written. The bound is therefore accepted. The same
+bound applies with every L1D set full, where each new line takes its way
+through a probe, and one store per line then gives
+1,688 stores per 1,000 cycles (see
+Pipeline).
 
 Decisions from the protocol models
 ----------------------------------
 
 The ordering protocol was checked in two models, which were written and run
 while the first slice and tracker RTL was being written. The RTL's protocol
-rules were then aligned to their findings, which are the decisions below. The
-message model covers the messages between two slices, the
-tracker, the L2 and a second core that probes, with two lines, one L1D way, two
-epochs, three pending-line entries with a reserve of one, two line buffers per
-slice and three stores. The pipeline model follows one slice and the tracker
-cycle by cycle with all their tables, at two lines, two epochs, three entries,
-three line buffers, three store-queue entries and four stores. Both check that
-a line is written only while it is owned, never ahead of an older epoch and in
-the order of its stores, that no message arrives that its receiver does not
-expect, that every epoch count matches its entries, and that every closed epoch
-retires with every store written. The pipeline model also checks that a queued
-store holds the owned bit of its buffer. ``make model`` runs both at four
-threads.
+rules were then aligned to their findings, which are the decisions below. Both
+models have two probe lanes of two credits each. The message model covers the
+messages between two slices, the tracker, the L2 and a second core that probes,
+with two lines, one L1D way, two epochs, three pending-line entries with a
+reserve of one, two line buffers per slice and three stores. The pipeline model
+follows one slice and the tracker cycle by cycle with all their tables, at two
+lines, two epochs, three entries, three line buffers, three store-queue entries
+and three stores. Both check that a line is written only while it is owned,
+never ahead of an older epoch and in the order of its stores, that no message
+arrives that its receiver does not expect, that every epoch count matches its
+entries, and that every closed epoch retires with every store written and every
+probe answered. Both also check that a response answers the oldest probe of its
+lane, that a lane's credits and unanswered probes stay within its count, that no
+line goes to another agent while the unit owns it, and that no bank write is
+made of a line that the unit does not own. The pipeline model also checks that
+a queued store holds the owned bit of its buffer. ``make model`` runs both at
+four threads.
 
 .. list-table::
    :header-rows: 1
@@ -1582,12 +1631,12 @@ threads.
      - time
      - result
    * - message model
-     - 1,988,053
-     - 64 s
+     - 4,685,429
+     - 167 s
      - pass
    * - pipeline model
-     - 531,391
-     - 56 s
+     - 788,731
+     - 148 s
      - pass
 
 Decisions
@@ -1599,7 +1648,9 @@ Tracker:
 
 * Epochs retire in order. Without the condition on the oldest epoch, an epoch
   with no stores can drain and retire before an older one, and the release step
-  of the older epoch then sets the retired number's bit again (case A).
+  of the older epoch then sets the retired number's bit again (case A). At the
+  models' size, with two epoch numbers, the models pass without the condition,
+  so the case rests on its testbench case.
 * Done comes before requests. A slice's done and drained reports are applied
   before any request of that slice from the same or a later cycle. They may
   pass requests that wait in the port but never each other. An entry is
@@ -1607,16 +1658,28 @@ Tracker:
   two valid entries name the same slice and buffer.
 * A slice reports an epoch drained no earlier than the done of the epoch's last
   buffer, and in one cycle the tracker applies done before drained.
-* Within one cycle the tracker applies done, acknowledgments, the probe, close
-  tokens and requests in that order. Release is computed from the updated
-  counts, and retirement after release.
+* Within one cycle the tracker applies done, acknowledgments, the probes of
+  both lanes, close tokens and requests in that order. Release is computed from
+  the updated counts, and retirement after release.
 * An entry given up to a probe sends its request again at once. This is safe
   only because the L2 sends no acknowledgment between a probe and its
-  response. With that rule removed the model writes a line that the L2 has
-  given away (case C). The testbench's L2 model keeps the rule, and its checker
-  flags any acknowledgment between a probe and its response.
-* One probe is held at a time, and its response leaves when done frees the last
-  entry that holds it.
+  response. With that rule removed the message model gives a line to another
+  agent while the unit owns it (case C). The testbench's L2 model keeps the
+  rule, and its checker flags any acknowledgment between a probe and its
+  response.
+* Each probe lane holds one probe at a time, and its response leaves when done
+  frees the last entry that holds it. A lane applies at most one probe per
+  cycle, and none in the cycle in which its held probe is answered.
+* A probe that waits in a lane's queue never delays the response of the held
+  probe ahead of it.
+* A waiting probe is applied against the state at its turn. A line whose epoch
+  was released while the probe waited therefore holds the probe and is not
+  revoked.
+* With two probes of one line outstanding, the first response gives the line
+  up. The L2 acknowledges nothing for that line until every probe of it has been
+  answered.
+* The tracker keeps a count of the credits that it owes each lane and returns
+  one a cycle on each lane while any is owed.
 
 Slice:
 
@@ -1660,7 +1723,7 @@ directed test of the testbench. The test column names the run that holds it.
      - failing sequence
      - test
    * - A
-     - message model
+     - message model, passes at two epoch numbers
      - Two fences with no stores between them close an empty epoch, both
        slices report it drained before the older epoch, and it retires first.
      - ``test=model``: one to three epochs with no stores, closed behind an
@@ -1730,9 +1793,18 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The message model leaves out merging inside a buffer, the store-queue limit,
-the L2 credits, a pending-line limit below its largest value and changes to it,
-resets, error paths and two lines in one slice. The pipeline model leaves out
-data and byte masks, the skipping of empty halves, bank ready, more than one
-slice, more than one register stage in each direction, SRAM read timing and the
-way. Case B needs the longer path of done and does not occur with one register
-stage, so the pipeline model cannot show it.
+the L2 request credits, a pending-line limit below its largest value and
+changes to it, resets, error paths and two lines in one slice. The pipeline
+model leaves out data and byte masks, the skipping of empty halves, bank ready,
+more than one slice, more than one register stage in each direction, SRAM read
+timing and the way. Case B needs the longer path of done and does not occur
+with one register stage, so the pipeline model cannot show it.
+
+Each probe lane has two credits in the models instead of four. The message
+model keeps at most one probe for a way and one for the second core
+outstanding, so a lane's credit bound never binds there and the two lanes never
+hold probes of different lines, which the pipeline model covers. Its responses
+reach the L2 in the step in which they are sent. The pipeline model runs three
+stores, so no store waits for a full store queue or a free line buffer. It
+applies a probe in its arrival cycle, answers it at the end of that cycle, and
+leaves out the return of the initial probe credits.
