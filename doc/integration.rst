@@ -12,12 +12,11 @@ place, connect, clock, reset, test and power the block.
 These notes describe release 3.0, the 900 MHz block with a probe port of two lanes. It is
 release 2.1 with a second probe lane (see Changes in release 3.0), for the same chip
 floorplan: the top keeps 1.1's outline and external delays, and every pin of 1.1 keeps its
-place. Release 3.0 is built by its release build clean-06, which has not been run yet. The
-figures below name the run that made them. Those of 3.0 come from the working checkout,
-from the sign-off runs with ``--record`` and the project's own checks on the layouts of
-slice-14, which is 2.1's slice, tracker-12 and top-24 (run record probe-01), and from the
-testbench. Figures of the runs of clean-04 (slice-13, tracker-10 and top-22) are those of
-2.0's layouts. How to check out each release is told in Releases below.
+place. Release 3.0 is commit aef133d, built by its release build clean-06 (run record
+clean-06), whose layouts equal those of slice-14, which is 2.1's slice, tracker-12 and
+top-24 (run record probe-01) byte for byte. The figures below name the run that made them.
+Figures of the runs of clean-04 (slice-13, tracker-10 and top-22) are those of 2.0's
+layouts. How to check out each release is told in Releases below.
 
 Releases
 --------
@@ -32,9 +31,9 @@ Releases
      - check out with
    * - 3.0
      - 900 MHz, two probe lanes
-     - the commit that the README names
+     - aef133dc052c940cfa60d9896fc737c8a8a5a879
      - clean-06
-     - ``git checkout`` of that commit
+     - ``git checkout aef133d``
    * - 2.1
      - 900 MHz, with spares
      - 2a3638dae7377ed1847e8ab774a45869883f3bb9

@@ -62,3 +62,11 @@ checksums of 2.0's routed DEFs from clean-04, the start of 2.1's frozen checks, 
 ``handoff-2.0.sha256`` the manifest of 2.0's hand-off, against which ``make handoff-changes``
 compares 2.1's. ``clean-05.rst`` records the release build of release 2.1, whose
 layouts are spares-01's again, and the rehearsals were run on its layouts.
+
+Release 3.0 gives the L2 probe port two lanes. ``probe-01.rst`` records the throughput
+with every L1D set full on 2.1's RTL and on 3.0's, and the layouts of the tracker and the
+top laid out anew in the working checkout (tracker-12 and top-24, whose rows give sign-off's
+slacks with the spares, the flow's slack after the repair at global route and the
+global-route edges over capacity), with the sign-off runs with ``--record`` that renewed
+``runs/signoff.csv``; the slice is 2.1's (slice-14). ``clean-06.rst`` records the release
+build of release 3.0.

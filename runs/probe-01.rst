@@ -1,5 +1,5 @@
 probe-01: replacements with every L1D set full, and the two-lane probe port (tracker-12, top-24)
-==============================================================================================
+================================================================================================
 
 Once every L1D set is full, L2 rule 3 of the interface specification makes each new line
 wait for a probe of the line whose way it takes. With one probe lane and one probe credit,
@@ -116,7 +116,8 @@ failed on the half-written runs ``test=limits`` and ``test=hazards``; every othe
 passed but ``levels``, which read the slice's run from before ``runs/signoff.csv`` held the
 full-L1D figures. Its recorded figures do not depend on the testbench but for the seven
 bench figures, which the finished testbench gives unchanged. The release build clean-06
-judges the top again with the finished testbench. Flat timing on these layouts (``make
+judged the top again with the finished testbench: SIGNOFF PASS, 30 passed, with the same
+figures (``runs/clean-06.rst``). Flat timing on these layouts (``make
 flat-timing``) passes: setup +28.9 ps at SS, on the tracker's path from an entry's line to
 ``hold_mask[47]``, and hold +6.0 ps at FF.
 
