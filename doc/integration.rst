@@ -955,7 +955,8 @@ its sections Commit port, L1D bank ports and L2 port.
      - A lane's credit is returned in the cycle in which a probe of that lane
        is answered. A lane returns at most one credit per cycle, so the credit
        of a response that falls in one of the four initial cycles follows in
-       the first cycle after them. A probe without a credit is dropped and
+       the first later cycle in which the lane answers no probe. A probe
+       without a credit is dropped and
        sets ``ERROR.probe_overflow``.
 
 The 16 commit credits cover a round trip of six cycles at two slots per cycle

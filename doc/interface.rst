@@ -266,7 +266,8 @@ of its own. A lane's credit count starts at zero. After the unit has seen
 four consecutive cycles, one per lane in each. After that it returns a lane's
 credit in the cycle in which it answers a probe of that lane. A lane returns at
 most one credit per cycle, so the credit of a response that falls in one of the
-four initial cycles follows in the first cycle after them. A probe that arrives
+four initial cycles follows in the first later cycle in which the lane answers
+no probe. A probe that arrives
 on a lane that holds no credit is dropped and sets ``ERROR.probe_overflow``.
 
 The two lanes are independent. Each lane takes its probes in the order of
@@ -276,8 +277,8 @@ unit owns are written to their banks first, and the probe is held until their
 last beat. Lines of epochs that are not released yet are given up without a
 write and requested again. A probe that nothing holds, because the unit only
 waits for its line, does not track it or gives it up, is answered, with the
-probe credit, two cycles after the probe, provided that no earlier probe of its
-lane waits. Up to three later probes of a lane wait in the unit behind a held
+probe credit, two cycles after the probe, or in the cycle after the answer of
+the probe ahead of it in its lane, whichever is later. Up to three later probes of a lane wait in the unit behind a held
 probe and are answered in order after it, while the other lane goes on. Probes
 of the two lanes in one cycle are applied together. Two probes of one line may
 be outstanding at once, for example one on each lane, and each is answered.

@@ -233,11 +233,12 @@ against all 40 entries and treats each matching entry by its state:
   with no entry.
 
 A probe is answered as soon as no matching entry holds it and no earlier probe
-of its lane waits. A probe that nothing holds and that waits behind no earlier
-probe of its lane is answered two cycles after it is at the pins. A held probe
-holds back the later probes of its lane but not those of the other lane. The
-tracker classifies entries by the released mask held at the start of the cycle.
-An epoch that is released in the cycle of a probe therefore gives its lines up.
+of its lane waits. A probe that nothing holds is answered two cycles after it is
+at the pins, or in the cycle after the answer of the probe ahead of it in its
+lane, whichever is later. A held probe holds back the later probes of its lane
+but not those of the other lane. The tracker classifies entries by the released
+mask held at the start of the cycle. An epoch that is released in the cycle of
+a probe therefore gives its lines up.
 
 The L2 keeps two rules that this depends on (interface specification, section L2
 port). It sends no acknowledgment for a line between its probe and the answer. A
@@ -402,9 +403,10 @@ is revoked, and counted in its epoch, once.
 Each lane has four probe credits. After the tracker has seen
 ``l2_agent_ready`` high, it returns the four initial credits of each lane in
 four consecutive cycles, one per lane in each, and after that a lane's credit
-in each cycle in which it answers a probe of that lane. A response credit that falls in a cycle that
-still returns an initial credit follows in the first cycle after the initial
-credits. A probe that arrives on a lane without a credit is dropped and sets
+in each cycle in which it answers a probe of that lane. A lane returns at most
+one credit per cycle, so the credit of a response that falls in one of the four
+initial cycles follows in the first later cycle in which the lane answers no
+probe. A probe that arrives on a lane without a credit is dropped and sets
 ``ERROR.probe_overflow``.
 
 Slice
