@@ -1469,10 +1469,11 @@ cycles gives 40 / (*L* + 9), for example 1.38 lines per cycle at 20 cycles. The
 sustained workload, with eight stores per line, needs 0.25 new lines per cycle
 and so about 6 entries.
 
-``test=new_line`` does not reach the bound. In a traced run its entries are
-taken again on average 23.9 cycles apart, counted from the identifiers at the
-``l2_`` pins, which gives 40 / 23.9 = 1.67 lines per cycle and matches the
-1,676 stores per 1,000 cycles that the run measured in release 1.0 (1,693 now). The cycles in which a freed
+``test=new_line`` does not reach the bound. In its traced run (``make
+entry-reuse``, seed 1) the entries are taken again on average 23.6 cycles
+apart, and never sooner than 21, counted from the identifiers at the ``l2_``
+pins. That gives 40 / 23.6 = 1.69 lines per cycle, which matches the 1,693
+stores per 1,000 cycles that the run measures. The cycles in which a freed
 entry waits for its next request have not been broken down further.
 
 Store queue and line buffers

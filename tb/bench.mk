@@ -37,3 +37,12 @@ bench: $(BENCH_PROGRAM)
 	@grep -h "^FIGURE" $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/run.$(run).log) || true
 	@! grep -L "^BENCH PASS" $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/run.$(run).log) | grep -q . \
 	  && ! grep -l "BENCH FAIL\|^%Error" $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/run.$(run).log) | grep -q .
+
+# spacing of the requests of each pending-line entry in test=new_line, traced (specification,
+# section Derived sizes and margins, Pending lines)
+.PHONY: entry-reuse
+entry-reuse: $(BENCH_PROGRAM)
+	$(BENCH_PROGRAM) +verilator+seed+1 +test=new_line +trace +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/run.entry-reuse.log 2>&1 || { tail -5 $(BENCH_DIR)/run.entry-reuse.log; exit 1; }
+	grep "^FIGURE new_line" $(BENCH_DIR)/run.entry-reuse.log
+	python3 tb/entry_reuse.py $(BENCH_DIR)/run.entry-reuse.log 40

@@ -202,7 +202,8 @@ redone when the content of an input, a script or a stage's commands changes
 
 The grade's baseline, release 1.1's layouts timed at 1.111 ns and sorted by path class, is
 `make grade-baseline GRADE_BASE=FOLDER`, where FOLDER is the build folder of a build of 1.1
-(`runs/grade-01.rst`). Other targets: `make bench` (the testbench runs), `make model` (the
+(`runs/grade-01.rst`). Other targets: `make bench` (the testbench runs), `make entry-reuse` (the spacing of a
+pending-line entry's requests in `test=new_line`, traced), `make model` (the
 protocol models), `make release-1.0`, `make handoff-2.0-manifest`, `make spares-layout`, `make
 images-spares`, `make eco-metal ECO=NAME`, `make eco-edits ECO=NAME`, `make rehearsals`, and the targets of a
 level's layout (`make synth`, `make route-slice`, `make route-tracker`, `make views`, `make
