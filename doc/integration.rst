@@ -1302,7 +1302,10 @@ inside it.
 ``LEVEL`` is ``sdu_top``, ``sdu_slice`` or ``sdu_tracker``. In release 1.0, built alone
 from a fresh checkout, ``make handoff`` took 40 minutes and wrote the same files as the
 release build, but for the dates in the GDS and SPEF headers (run clean-02). Release 2.0's
-hand-off was built by its release build clean-04 only. The flat timing
+hand-off was built by its release build clean-04 only. Release 3.0's, built alone in the
+clone of its release build clean-06, took 12 minutes and wrote the same 71 files as the
+release build, but for the dates in the SPEF headers and the input paths and run times in
+the flat summaries. The flat timing
 reports and their checks are described in Flat timing, and the budgets in Partition port
 budgets.
 

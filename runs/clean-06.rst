@@ -94,5 +94,16 @@ The self-tests of the targets, spare, ECO, flat, pin-order, guard, interface and
 checks passed. The hand-off against 2.0's manifest: 6 files the same, 62 differ and 3 are
 new (the spare lists), in ``build/handoff-changes.txt``.
 
-Not run here: ``make handoff`` alone, and the rehearsals of the metal-only ECO stage, whose
-change sets belong to 2.1.
+The hand-off alone
+------------------
+
+Afterwards, ``make handoff`` was run alone in the same clone, on the same layouts, with the
+hand-off of ``make signoff`` copied aside first (05:05 to 05:17, 12 minutes, exit 0). It
+takes sign-off's extraction of each level (``signoff run --only parasitics``, SIGNOFF
+PARTIAL with 1 passed at each level, as that run gives) and the flat timing on it. Of the
+71 files of the two hand-offs, 57 are equal byte for byte. The other 14 are the nine SPEFs,
+whose headers differ in their dates only, and the flat timing's five summaries, which
+differ in the paths of their inputs and the run times of the sessions only: the slacks are
+the same (func SS +28.9 ps, func FF hold +6.0 ps, shift SS +4,172.1 / +16.8 ps).
+
+Not run here: the rehearsals of the metal-only ECO stage, whose change sets belong to 2.1.

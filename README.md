@@ -193,7 +193,7 @@ of its own with `--record`. The tree's grade is `GRADE=_900`; synthesis writes
 GDS, the LEF abstract, Liberty at SS, TT and FF, the final netlist, sign-off's parasitics at
 SS, TT and FF, and the constraints of both modes written out on the routed layout, which for
 a partition are its budgets. The top also gets its pin orders by edge in `pins/` (from
-`flow/pin_order.py`), and each level its spare list. Run alone (run once for 2.1 in the clone of the release build clean-05, where it gave the hand-off of `make signoff` again, the SPEFs and flat summaries differing in dates, input paths and run times only; not run alone for 3.0), it takes sign-off's extraction only (`signoff run --only
+`flow/pin_order.py`), and each level its spare list. Run alone (for 3.0 in the clone of the release build clean-06, in 12 minutes, where it gave the hand-off of `make signoff` again: 14 of its 71 files differ, the SPEFs in their dates and the flat summaries in input paths and run times only; `runs/clean-06.rst`), it takes sign-off's extraction only (`signoff run --only
 parasitics`); `make signoff` takes the parasitics of its whole runs instead. The flat timing
 reports of both modes at SS and FF with the partition port table go to `flat/`, beside a copy
 of the budget document. The integration notes are in `doc/integration.rst`. Stages are
