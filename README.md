@@ -155,7 +155,7 @@ slice's flow must stop before global placement on a constraint that names nothin
 that leaves endpoints unconstrained, both kept in `tests/cases/constraints`), the pin order
 check on bad DEFs (`make pin-order-selftest`) the hand-off comparison on bad inputs
 (`make handoff-diff-selftest`) and the spare check's small cases (`make spares-cases`). On a
-clean clone of commit a5b780e with an empty home folder, `.ci/run` took 11 minutes: 14
+clean clone of commit 47eb3d2 with an empty home folder, `.ci/run` took 9 minutes: 14
 passed, 0 failed.
 
 `make signoff` builds release 3.0 from a fresh checkout: `make grade-layout` lays out
